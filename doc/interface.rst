@@ -126,12 +126,12 @@ Top ports
      - 1 while shifting
    * - ``scan_in``
      - in
-     - 176
+     - 208
      - scan_clk
      - Chain inputs, see `Scan chains`_
    * - ``scan_out``
      - out
-     - 176
+     - 208
      - scan_clk
      - Chain outputs
 
@@ -174,7 +174,8 @@ stack position ``d``, starting at 0. The passes of one header are, in order:
 
 1. If the previous entry was an entropy label indicator, this entry is the
    entropy label. Its 20-bit label value is recorded as the entropy label and
-   nothing else is done with it, whatever its value.
+   nothing else is done with it, whatever its value. A later entropy label in
+   the same stack replaces it.
 2. Otherwise, label 7 is the entropy label indicator (ELI). The next entry is
    then the entropy label.
 3. Otherwise, a label from 0 to 15 is a special label. It is popped without a
@@ -415,8 +416,9 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside, each in its
-own domain. A reset must be low for at least one period of its clock. While
-``scan_mode`` is 1 the synchronizers are bypassed.
+own domain. A reset must be low for at least one period of its clock, and
+that clock must run while the reset is low, because every flop is reset
+synchronously. While ``scan_mode`` is 1 the synchronizers are bypassed.
 
 Core reset alone (``rst_n``):
 
@@ -453,8 +455,10 @@ Engine ports
 ------------
 
 ``prs_engine`` is the hardened partition. Its ports are synchronous to its
-``clk``, which is its stagger group's clock. Every input is registered at the
-partition edge before it reaches a macro or a clock gate.
+``clk``, which is its stagger group's clock. Every data input is registered
+at the partition edge before it reaches a macro or a clock gate. ``scan_en``
+and ``scan_in`` are the exceptions: they go straight to the scan flops, the
+clock gates' test enables and the macros' enable gating.
 
 .. list-table::
    :header-rows: 1
@@ -527,22 +531,30 @@ partition edge before it reaches a macro or a clock gate.
        idle.
    * - ``scan_in``
      - in
-     - 16
+     - 20
      - Chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 20
      - Chain outputs
 
 The top sends a new ``tbl_valid`` only after every engine has pulsed
 ``tbl_done`` for the previous one, and sends no header before ``tbl_ready``.
+A header sent without a free context would be lost, so the top's credits
+must never allow one. ``crd_return`` pulses in the cycle after the result
+transfer, and the freed context can take a header two cycles after the
+transfer. ``tbl_ready`` rises 257 cycles after ``rst_n`` rises at the
+partition pin. ``tbl_done`` follows ``tbl_valid`` within 20 cycles, and within
+a few cycles when the lookups leave a bank free. A table word that arrives
+during the clear walk is held and committed when the walk ends; one that
+arrives in reset is lost, and the top sends it again after the walk.
 ``NUM_CONTEXTS`` comes from the project's parameter file, so the top and the
 partition always agree on it.
 
 Scan chains
 -----------
 
-Each engine has 16 chains on its own ``scan_in`` and ``scan_out``. The top
+Each engine has 20 chains on its own ``scan_in`` and ``scan_out``. The top
 carries them and its own chains on its ports:
 
 .. list-table::
@@ -551,10 +563,10 @@ carries them and its own chains on its ports:
    * - Top port bits
      - Chains
      - Stagger group
-   * - ``16*e + c`` (e = 0 to 7, c = 0 to 15)
+   * - ``20*e + c`` (e = 0 to 7, c = 0 to 19)
      - Chain c of engine ``u_engine<e>``
      - e mod 4
-   * - ``128 + 12*g + k`` (g = 0 to 3, k = 0 to 11)
+   * - ``160 + 12*g + k`` (g = 0 to 3, k = 0 to 11)
      - Top chain k of column g
      - g
 
