@@ -1,0 +1,140 @@
+DESIGN ?= prs_engine
+NUM_CONTEXTS ?= $(shell sed -n 's/^.define PRS_NUM_CONTEXTS //p' rtl/prs_params.vh)
+THREADS ?= 4
+BUILD ?= build
+B := $(BUILD)/$(DESIGN)
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+include tools/flow.mk
+
+# LIBRARIES
+VTS := R L
+SLOW_LIBS := $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+SYNTH_LIBS := $(SLOW_LIBS)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+
+# DESIGN INPUTS
+RTL_FILES ?= $(wildcard rtl/*.v)
+RTL_HEADERS := $(wildcard rtl/*.vh)
+SDC ?= constraints/$(DESIGN).sdc
+SDC_HELPER_DIR := /opt/signoff
+SDC_FILES := $(SDC) $(wildcard constraints/$(DESIGN)_*.sdc) $(wildcard $(SDC_HELPER_DIR)/*.tcl)
+SETTINGS := flow/settings/$(DESIGN).tcl
+
+FLOW_ENV := DESIGN=$(DESIGN) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(B)) \
+  SDC=$(abspath $(SDC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+  SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' NETLIST=$(abspath $(B))/synth/$(DESIGN).v
+
+STAMP_COMMON := $(TOOL_VERSIONS) $(DESIGN) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
+  Makefile tools/flow.mk scripts/stamp.sh $(SDC_FILES) $(SETTINGS) \
+  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(B)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(STAMP_COMMON) $(SYNTH_SCRIPT) $(SYNTH_EFFORT) $(RTL_FILES) $(RTL_HEADERS)
+
+$(B)/synth/done.sha: $(B)/synth/inputs.sha
+	@echo "synthesis of $(DESIGN)"
+	@start=$$(date +%s); \
+	$(call run_synth,$(B)/synth) || { tail -20 $(B)/synth/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(B)/synth/runtime_s
+	@grep -h "^cells\|^area" $(B)/synth/results.rpt
+	@cp $< $@
+
+# LAYOUT STAGES
+STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+floorplan_PREV := synth
+pdn_PREV := floorplan
+scan_swap_PREV := pdn
+place_PREV := scan_swap
+scan_stitch_PREV := place
+detail_place_PREV := scan_stitch
+
+define stage_rules
+$(B)/$(1)/inputs.sha: FORCE $(B)/$($(1)_PREV)/done.sha
+	@scripts/stamp.sh $$@ $(STAMP_COMMON) flow/common.tcl $(PNR_HOOKS) flow/$(1).tcl $(B)/$($(1)_PREV)/done.sha
+
+$(B)/$(1)/done.sha: $(B)/$(1)/inputs.sha
+	@echo "$(1) of $(DESIGN)"
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	$(call run_pnr,$(B)/$(1),$(1),flow/$(1).tcl) || { tail -20 $(B)/$(1)/$(1).log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(B)/$(1)/runtime_s
+	@cp $$< $$@
+
+$(1)-$(DESIGN): $(B)/$(1)/done.sha
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+synth-$(DESIGN): $(B)/synth/done.sha
+
+.PHONY: synth-$(DESIGN) $(addsuffix -$(DESIGN),$(STAGES))
+
+# CHECKS
+LIMITS := signoff/$(DESIGN).limits.toml
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LIMITS) \
+  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+check-design-$(DESIGN): $(B)/scan_stitch/done.sha
+	@mkdir -p $(B)/check
+	@$(call run_pnr,$(B)/check,check_design,flow/check_design.tcl,CHECK_STAGE=scan_stitch) \
+	  || { grep "check_design\|ERROR" $(B)/check/check_design.log; exit 1; }
+	@grep "check_design" $(B)/check/check_design.log
+	@! grep -E "$(PNR_UNMATCHED)" $(B)/check/check_design.log
+
+check-floorplan-$(DESIGN): $(B)/scan_stitch/done.sha
+	$(CHECK_FLOORPLAN) $(B)/scan_stitch/scan_stitch.def
+
+check-placed-$(DESIGN): $(B)/detail_place/done.sha
+	@mkdir -p $(B)/check
+	@$(call run_pnr,$(B)/check,check_placed,flow/check_design.tcl,CHECK_STAGE=detail_place CHECK_LEGAL=1) \
+	  || { grep "check_design\|ERROR" $(B)/check/check_placed.log; exit 1; }
+	@grep "check_design" $(B)/check/check_placed.log
+	@! grep -E "$(PNR_UNMATCHED)" $(B)/check/check_placed.log
+	$(CHECK_FLOORPLAN) --legal $(B)/detail_place/detail_place.def
+
+# The bad floorplan must fail, and on each of its three planted faults: a
+# macro in R180, a pin on the outer edge and a flop left out of the chains.
+test-check-floorplan:
+	@mkdir -p $(BUILD)/flow
+	@if $(CHECK_FLOORPLAN) tests/cases/bad_floorplan.def > $(BUILD)/flow/bad_floorplan.log; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q "stands in S, not R0 or MY" $(BUILD)/flow/bad_floorplan.log
+	@grep -q "pin hdr_valid is not on the bottom edge" $(BUILD)/flow/bad_floorplan.log
+	@grep -q "1 scan flops in no chain" $(BUILD)/flow/bad_floorplan.log
+	@echo "check_floorplan fails the bad floorplan as it should"
+
+ci-flow: check-design-$(DESIGN) check-floorplan-$(DESIGN) test-check-floorplan
+	@for stage in synth $(filter-out detail_place,$(STAGES)); do \
+	  printf '%-12s %4s s\n' $$stage $$(cat $(B)/$$stage/runtime_s); \
+	done
+
+.PHONY: check-design-$(DESIGN) check-floorplan-$(DESIGN) check-placed-$(DESIGN) test-check-floorplan ci-flow
+
+# EQUIVALENCE
+SCAN_ENABLE_PORT := scan_en
+SCAN_OUT_PORT := scan_out
+EQ_STAGE ?= scan_stitch
+EQ_DIR = $(realpath $(B))/eq
+
+eq-$(DESIGN): $(B)/$(EQ_STAGE)/done.sha
+	@test -d "$(realpath $(B))"
+	@$(call run_eq,$(EQ_DIR),$(B)/$(EQ_STAGE)/$(EQ_STAGE).v,$(B)/synth/stages)
+
+.PHONY: eq-$(DESIGN)

@@ -1,0 +1,58 @@
+source $::env(SETTINGS)
+
+set platform $::env(PLATFORM_DIR)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $result_dir $report_dir
+
+set_thread_count $::env(THREADS)
+
+proc load_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  load_libraries
+  read_db $::env(BUILD_DIR)/$stage/$stage.odb
+  load_timing
+}
+
+proc load_timing {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  set_timing_derate -late $::ocv_late
+  set_timing_derate -early $::ocv_early
+  set_dont_use $::dont_use
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+  }
+}
+
+proc save_stage {stage args} {
+  write_db $::result_dir/$stage.odb
+  if {"def" in $args} {
+    write_def $::result_dir/$stage.def
+  }
+  if {"netlist" in $args} {
+    write_verilog $::result_dir/$stage.v
+  }
+}
+
+proc report_stage {stage} {
+  set file $::report_dir/$stage.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+  report_worst_slack -max -digits 1 >> $file
+  report_wns -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
