@@ -126,12 +126,12 @@ Top ports
      - 1 while shifting
    * - ``scan_in``
      - in
-     - 208
+     - 240
      - scan_clk
      - Chain inputs, see `Scan chains`_
    * - ``scan_out``
      - out
-     - 208
+     - 240
      - scan_clk
      - Chain outputs
 
@@ -382,7 +382,7 @@ and have no effect.
      - Snapshot: results of engine e with the miss flag set
 
 Counters are 32 bits, count up and wrap. A core reset clears the counters and
-their snapshots.
+their snapshots. Reads of the write-only registers return 0.
 
 Requests
 ~~~~~~~~
@@ -437,6 +437,10 @@ Core reset alone (``rst_n``):
   when the core reset came is carried out again after the walk, so that the
   entry is in the table when it is acknowledged.
 - Control registers, including the staging registers, keep their values.
+- The reset clears the table, so every entry written before it is lost,
+  whether or not its write was acknowledged. A table write that completed
+  just before the reset can still be acknowledged up to about three
+  ``cfg_clk`` cycles after ``rst_n`` falls.
 
 Control reset alone (``cfg_rst_n``):
 
@@ -566,7 +570,7 @@ carries them and its own chains on its ports:
    * - ``20*e + c`` (e = 0 to 7, c = 0 to 19)
      - Chain c of engine ``u_engine<e>``
      - e mod 4
-   * - ``160 + 12*g + k`` (g = 0 to 3, k = 0 to 11)
+   * - ``160 + 20*g + k`` (g = 0 to 3, k = 0 to 19)
      - Top chain k of column g
      - g
 
