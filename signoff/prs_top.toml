@@ -1,0 +1,88 @@
+include = "signoff/prs_top.limits.toml"
+design = "design.json"
+
+# The four scan clocks come from the test controller at fixed phases.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+# An early run can point this at other views of the partition with -D.
+[vars]
+engine_views = "build/prs_engine/views"
+
+[files]
+synth = "build/prs_top/synth/prs_top.v"
+def = "build/prs_top/final/prs_top.def"
+gds = "build/prs_top/final/prs_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/prs_top_capture.sdc"]
+
+# PORT BUDGETS
+# In functional mode every group carries clk, and the chains are timed on it
+# at the share of the period that the scan budget takes in shift.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# MACROS
+[[macro]]
+name = "prs_engine"
+lef = "$engine_views/prs_engine.lef"
+gds = "build/prs_engine/final/prs_engine.gds"
+lib = { slow = "$engine_views/prs_engine_slow.lib", typical = "$engine_views/prs_engine_typical.lib", fast = "$engine_views/prs_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each taken by a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses both synchronizers, and the tester drives the resets as data timed on the scan clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_port.request", "u_ctrl.u_core.busy", "u_ctrl.u_core.done", "u_ctrl.u_core.ready"]
+gated_by = ["u_ctrl.u_core.reset"]
+reason = "levels of the control request handshake, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_port.request_op", "u_ctrl.u_port.request_counter", "u_ctrl.u_port.request_bucket", "u_ctrl.u_port.request_word", "u_ctrl.u_core.read_data"]
+reason = "request fields are held while the request level is high and read data while the done level is high, and each is taken only after its level has passed the synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow, after synthesis"
+
+# POWER
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0
