@@ -18,6 +18,14 @@ SLOW_LIBS := $(foreach vt,$(VTS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 SYNTH_LIBS := $(SLOW_LIBS)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -35,7 +43,8 @@ SETTINGS := flow/settings/$(DESIGN).tcl
 FLOW_ENV := DESIGN=$(DESIGN) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(abspath $(SETTINGS)) BUILD_DIR=$(abspath $(B)) \
   SDC=$(abspath $(SDC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-  SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' NETLIST=$(abspath $(B))/synth/$(DESIGN).v
+  SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' NETLIST=$(abspath $(B))/synth/$(DESIGN).v \
+  FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)'
 
 STAMP_COMMON := $(TOOL_VERSIONS) $(DESIGN) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
   Makefile tools/flow.mk scripts/stamp.sh $(SDC_FILES) $(SETTINGS) \
@@ -57,17 +66,26 @@ $(B)/synth/done.sha: $(B)/synth/inputs.sha
 	@cp $< $@
 
 # LAYOUT STAGES
-STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+STAGES := floorplan pdn scan_swap place scan_stitch detail_place cts route finish
 floorplan_PREV := synth
 pdn_PREV := floorplan
 scan_swap_PREV := pdn
 place_PREV := scan_swap
 scan_stitch_PREV := place
 detail_place_PREV := scan_stitch
+cts_PREV := detail_place
+route_PREV := cts
+finish_PREV := route
+
+# The stages from the clock tree on time both corners.
+CORNER_INPUTS := flow/corners.tcl $(FAST_LIBS)
+cts_INPUTS := $(CORNER_INPUTS)
+route_INPUTS := $(CORNER_INPUTS)
+finish_INPUTS := $(CORNER_INPUTS)
 
 define stage_rules
 $(B)/$(1)/inputs.sha: FORCE $(B)/$($(1)_PREV)/done.sha
-	@scripts/stamp.sh $$@ $(STAMP_COMMON) flow/common.tcl $(PNR_HOOKS) flow/$(1).tcl $(B)/$($(1)_PREV)/done.sha
+	@scripts/stamp.sh $$@ $(STAMP_COMMON) flow/common.tcl $(PNR_HOOKS) flow/$(1).tcl $($(1)_INPUTS) $(B)/$($(1)_PREV)/done.sha
 
 $(B)/$(1)/done.sha: $(B)/$(1)/inputs.sha
 	@echo "$(1) of $(DESIGN)"
@@ -82,6 +100,57 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 synth-$(DESIGN): $(B)/synth/done.sha
+
+# GDS
+# The final DEF is streamed with the kit's cell layouts. The SRAM models
+# have no layout, so their cells stay empty.
+GDS_CELLS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fake.*
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+$(B)/final/$(DESIGN).gds: $(B)/finish/done.sha scripts/stream_gds.py
+	@echo "GDS of $(DESIGN)"
+	@$(PYTHON_EXE) scripts/stream_gds.py --def $(B)/final/$(DESIGN).def --tech $(LAYER_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '$(GDS_EMPTY)' \
+	  --out $@ > $(B)/final/gds.log 2>&1 || { tail -20 $(B)/final/gds.log; exit 1; }
+
+gds-$(DESIGN): $(B)/final/$(DESIGN).gds
+
+# PICTURE
+$(B)/final/$(DESIGN).png: $(B)/finish/done.sha flow/image.tcl
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	  IN_DEF=$(abspath $(B))/final/$(DESIGN).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(B)/final/image.log 2>&1 \
+	  || { tail -20 $(B)/final/image.log; exit 1; }
+
+image-$(DESIGN): $(B)/final/$(DESIGN).png
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's clock-to-output.
+VIEW_CORNERS := slow typical fast
+
+$(B)/views/inputs.sha: FORCE $(B)/finish/done.sha
+	@scripts/stamp.sh $@ $(STAMP_COMMON) flow/common.tcl flow/views.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
+	  $(B)/finish/done.sha
+
+$(B)/views/done.sha: $(B)/views/inputs.sha
+	@echo "views of $(DESIGN)"
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(call run_pnr,$(B)/views,views,flow/views.tcl,VIEW_CORNER=) || { tail -20 $(B)/views/views.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run_pnr,$(B)/views,views_$$corner,flow/views.tcl,VIEW_CORNER=$$corner) \
+	    || { tail -20 $(B)/views/views_$$corner.log; exit 1; }; \
+	done; \
+	echo $$(( $$(date +%s) - start )) > $(B)/views/runtime_s
+	@cp $< $@
+
+views-$(DESIGN): $(B)/views/done.sha
+
+.PHONY: gds-$(DESIGN) image-$(DESIGN) views-$(DESIGN)
 
 .PHONY: synth-$(DESIGN) $(addsuffix -$(DESIGN),$(STAGES))
 
@@ -138,3 +207,4 @@ eq-$(DESIGN): $(B)/$(EQ_STAGE)/done.sha
 	@$(call run_eq,$(EQ_DIR),$(B)/$(EQ_STAGE)/$(EQ_STAGE).v,$(B)/synth/stages)
 
 .PHONY: eq-$(DESIGN)
+include tools/top.mk

@@ -3,3 +3,29 @@
 # Sign-off's modes hold them by case analysis.
 set ::scan_free 1
 source [file join [file dirname [info script]] prs_top_func.sdc]
+
+# SCAN CLOCKS
+# With scan_mode free each group mux passes both its inputs, so the scan
+# clocks are defined here as in capture, all rising at 0.
+foreach group {0 1 2 3} {
+  create_clock -name scan_clk$group -period 5000 -waveform {0 2500} [get_ports "scan_clk\[$group\]"]
+}
+set_clock_uncertainty -setup 28 [get_clocks scan_clk*]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
+
+# The group muxes pass either clk and cfg_clk or the scan clocks, never both.
+set_clock_groups -physically_exclusive -group {clk cfg_clk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# SCAN ENABLE
+# scan_en changes only in test, with the scan clocks running, so it is timed
+# against all four of them with the 2.0 ns scan budget, as in capture.
+foreach group {0 1 2 3} {
+  set group_arrival [at_mean_arrival scan_clk$group]
+  set_input_delay {*}$group_arrival -max 2000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$group_arrival -min 0 -add_delay [get_ports scan_en]
+}
+
+# TEST MODE SELECT
+# scan_mode is static: it changes only with every clock stopped, before a
+# test starts and after it ends.
+set_false_path -from [get_ports scan_mode]

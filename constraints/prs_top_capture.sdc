@@ -22,10 +22,10 @@ set_load 4.0 [all_outputs]
 
 # PORTS BY STAGGER GROUP
 # Group g holds engines g and g + 4 and top column g. Engine e carries its
-# chains on scan bits from e times its chain count, and the top's 12 chains
+# chains on scan bits from e times its chain count, and the top's 20 chains
 # of column g follow all the engines' chains. The west strip joins group 0,
 # the control port group 1 and the east strip group 3.
-set top_chains 12
+set top_chains 20
 set engine_chains [expr {([llength [get_ports {scan_in[*]}]] - 4 * $top_chains) / 8}]
 set group_inputs {
   0 {hdr_valid hdr_data[*] hdr_handle[*]}

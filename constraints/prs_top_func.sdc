@@ -57,10 +57,6 @@ set_input_delay {*}$core_arrival -max 376 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max 376 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
-if {[info exists ::scan_free] && $::scan_free} {
-  set_input_delay {*}$core_arrival -max 376 [get_ports scan_en]
-  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
-}
 
 # RESETS
 # rst_n and cfg_rst_n are asynchronous at the pins. The timer also follows
