@@ -70,3 +70,18 @@ set max_wire_length 200
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree is routed (19 ohm/um),
+# because the platform's 51 ohm/um overstates the insertion delay.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25                       ;# ps, port registers must sit within 47 ps of the mean
+set hold_margin 6                           ;# ps, kept for flat timing at the top
+
+# ROUTING
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
