@@ -62,3 +62,8 @@ define run_eq
 endef
 comma := ,
 space := $(subst ,, )
+
+# SIMULATION
+# Compile-and-run command of the four-state simulator, used by the bench's
+# make fragment.
+SIM_RUN := poppy sim
