@@ -208,3 +208,50 @@ eq-$(DESIGN): $(B)/$(EQ_STAGE)/done.sha
 
 .PHONY: eq-$(DESIGN)
 include tools/top.mk
+
+# The top reads the partition's abstract and timing views.
+$(TOP_B)/synth/inputs.sha: $(BUILD)/prs_engine/views/done.sha
+
+# TESTBENCH
+include tb/bench.mk
+
+# SRAM VIEWS FOR SIGN-OFF
+# Copies of the SRAMs' Liberty files without power groups, which sign-off
+# reads in place of the kit's, since power counts each SRAM's power from the
+# specification's figures.
+MACRO_POWERLESS_LIBS := $(BUILD)/macro_libs/fakeram_256x64.lib $(BUILD)/macro_libs/fakeregfile_64x64.lib
+
+$(BUILD)/macro_libs/%.lib: scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $(LIB_DIR)/$*.lib $@
+
+macro-libs: $(MACRO_POWERLESS_LIBS)
+
+.PHONY: macro-libs
+
+# CONTINUOUS INTEGRATION
+# The bench, its mutants and the design checks of both levels; the partition
+# through global placement with its checks and equivalence; constraints and
+# taps of both levels before routing; the project's own checks.
+SIGNOFF_JOBS ?= 8
+CI_OUT := $(BUILD)/ci
+
+ci-lock:
+	signoff lock
+
+ci-bench-prs_top: macro-libs
+	signoff run signoff/prs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-prs_top
+
+ci-bench-prs_engine: macro-libs
+	signoff run signoff/prs_engine.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-prs_engine
+
+ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
+	signoff run signoff/prs_engine.toml --early $(B)/scan_stitch/scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_engine
+
+ci-early-prs_top: $(TOP_B)/synth/done.sha macro-libs
+	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
+
+ci: ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top bench-contexts
+	@echo "CI: every step passed"
+
+.PHONY: ci ci-lock ci-bench-prs_top ci-bench-prs_engine ci-early-prs_engine ci-early-prs_top

@@ -41,22 +41,22 @@
     },
     {
       "port": "scan_clk[0]",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk[1]",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk[2]",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk[3]",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -81,8 +81,23 @@
     "inc": [
       "tb"
     ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 11,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=table",
+      "+test=registers",
+      "+test=capture",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,8 +52,23 @@
     ],
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=vectors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=table",
+      "+test=registers",
+      "+test=capture",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 11,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/prs_model.py",

@@ -23,10 +23,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The macros carry their supply on M4 across their width; M5 straps over
-# them take it up to the core grid.
+# them take it up to the core grid. The straps are dense here because a
+# register file is only 8.4 um wide: at the core pitch it met its supply
+# through one or two straps and dropped 1.9% at its pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0
-add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch \
-  -offset [expr {$strap_m5_pitch / 2}]
+add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $macro_strap_m5_pitch \
+  -offset [expr {$macro_strap_m5_pitch / 2}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -45,10 +45,16 @@ lib = { slow = "$engine_views/prs_engine_slow.lib", typical = "$engine_views/prs
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+# Power counts the specification's figure per instance, so every role reads
+# a copy of the kit's typical view without its power groups.
+lib = { slow = "build/macro_libs/fakeram_256x64.lib", typical = "build/macro_libs/fakeram_256x64.lib", fast = "build/macro_libs/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+# Power counts the specification's figure per instance, so every role reads
+# a copy of the kit's typical view without its power groups.
+lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 # CROSSINGS
 [[crossing]]
@@ -84,5 +90,7 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow,
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0

@@ -36,6 +36,7 @@ set ground_net VSS
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
+set macro_strap_m5_pitch 1.08
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
 set pin_strap_layer M6
