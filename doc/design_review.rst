@@ -1,0 +1,193 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: area and pins against the floorplan, budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a case that broke the plan as first written, with
+the fix that is now in the specification. Rows 13 and 14 come from a second
+review of the plan.
+
+A serious case loses or misorders data, hangs the block or misses a target. A
+minor one is a wrong claim or a margin that the plan had not shown. A test or
+run marked planned is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - ``res_ready`` is held low for 200 cycles at full header rate. Each
+       engine then holds 16 contexts and Q results in its egress queue, so
+       8 x (16 + Q) = 136 to 144 headers are outstanding against an order
+       FIFO of 8 x 16 = 128 entries. An entry is overwritten and results
+       leave out of order.
+     - serious
+     - The order FIFO holds 8 x (``NUM_CONTEXTS`` + queue depth + link
+       stages) entries, and its full flag also stops dispatch.
+     - backpressure run, and the NUM_CONTEXTS 12 and 32 runs (make
+       bench-contexts). Planned.
+   * - 2
+     - A core reset ends at cycle 0, and a table write is committed at cycle
+       11 and acknowledged. The clear walk then erases it at cycle 200, or
+       its own write to index 11 meets the walk's.
+     - serious
+     - No table write is taken or acknowledged before every engine has ended
+       its walk. A write under way at the core reset is carried out again
+       after the walk.
+     - core_reset run, with a table write in the first cycle after
+       ``rst_n`` rises and one during the walk, then lookups of both
+       entries. Planned.
+   * - 3
+     - The core takes table write W1 and ``cfg_rst_n`` pulses. W2 starts
+       about 21 cycles later and receives W1's acknowledge in the next
+       cycle, so W2 is never written.
+     - serious
+     - After a control reset the port accepts no request that needs the core
+       until the core side is seen idle through a synchronized busy level.
+     - cfg_reset run, with a control reset during a pending table write and
+       a new write in the first cycle after it, checking both entries and
+       the acknowledge count. Planned.
+   * - 4
+     - The group clock trees differ by 250 ps. In func the port registers
+       must lie within 47 ps of their mean arrival, but the header registers
+       sit 59 ps early and the result registers 191 ps late. In capture
+       about 900 endpoints cross groups and need about 460 um2 of hold
+       cells, against 168 um2 (8% of the top's cell area).
+     - serious
+     - One balanced trunk runs from ``clk`` to the four group muxes, the
+       ``scan_clk[g]`` entries are matched to it, and the group insertion
+       delays stay within 50 ps at SS and FF. The shift edges then stay
+       1.2 ns apart. In func the spread between groups 0 and 3 is held
+       under 30 ps.
+     - sign-off clocks check in func (port skew), a script of our own for
+       the group insertion spread and the adjacent-edge spacing at SS and
+       FF, and the hold-buffer share script. Planned.
+   * - 5
+     - ``scan_en`` was held constant in every mode, so its change was never
+       timed. On the last shift period group 3 shifts at 3.75 ns, and at
+       the 2.0 ns budget on ``scan_clk3`` ``scan_en`` may fall at 5.75 ns,
+       after the capture edge at 5.0 ns.
+     - serious
+     - Capture leaves ``scan_en`` free and times it against all four
+       clocks. The test protocol holds all scan clocks low for one full
+       period around every change of ``scan_en``, and the stagger map
+       states it.
+     - sign-off slack check in capture, on ``scan_en``, and the scan shift
+       simulation through every chain across shift, capture and shift
+       again on the netlist. Planned.
+   * - 6
+     - SRAM power is counted twice. The kit's ``fakeram_256x64`` Liberty
+       gives 1.345 pJ an edge and 129 uW of leakage, 2.99 mW at 1.0625 GHz,
+       so adding 3.0 mW per instance gives 5.99 mW. A partition's SRAMs come
+       to 55 mW instead of 20.
+     - serious
+     - The power runs read run-time copies of both macros' Liberty without
+       power groups, and macro power comes only from the per-instance
+       figures.
+     - sign-off power check at both levels, with macro power of 4 x 3.0 +
+       4 x 2.0 mW per partition in func and 8 x 0.1 mW in shift. Planned.
+   * - 7
+     - An IR split of 1.0% to the partition and 1.4% to the top leaves the
+       top short. The SRAMs alone draw 160 mW over about 0.15 mm2, and with
+       each rail's bumps twice as sparse as the bump grid the top drops
+       about 1.8% from them alone. The partition, fed over all of its M6
+       straps, drops about 0.3%.
+     - serious
+     - The limits are 0.6% for the partition and 1.8% for the top, 2.4% in
+       all at the workload's power, which is 3% at 1.25 times that power.
+     - sign-off ir check at both levels with the bumps as sources, on the
+       functional and the shift workload. A first grid run on the placed top
+       sizes the M8 and M9 straps. Planned.
+   * - 8
+     - The plan offered a spare stage for the table-path fallback, but P0 to
+       P5 fill all six cycles of a pass.
+     - minor
+     - The fallback registers the tag-equal bits and both actions in P3 and
+       moves the hit select into P4 with the decide logic.
+     - placed timing of prs_engine at SS, with the table path within 5% of
+       the period. Planned.
+   * - 9
+     - Buckets of two cannot hold 2,048 arbitrary labels. With random labels
+       about 10% cannot be placed at 1,024 labels and 27% at 2,048.
+     - minor
+     - The specification gives the hash and requires the control plane to
+       keep at most two labels in a bucket. A third label misses and goes to
+       the slow path.
+     - buckets run, which fills one bucket with two labels, checks that both
+       hit and that a third label misses. Planned.
+   * - 10
+     - A one-cycle core reset reaches the top and the engines two cycles
+       apart. An engine returns a credit into a counter that is already
+       cleared, and the top counts 17 credits for 16 contexts.
+     - minor
+     - The core reset is stretched to at least 8 cycles and reaches every
+       unit through the same number of register stages.
+     - core_reset run, with a one-cycle ``rst_n`` pulse in mid-traffic, then
+       full-rate traffic with order and credit checks. Planned.
+   * - 11
+     - The 36 um spine is nearly full. The cut between columns 2 and 3
+       carries about 945 wires against about 983 usable M4 and M6 tracks.
+     - minor
+     - The two engines of a column share one result link, which brings the
+       cut to about 680 wires, and the spine is 48 um, derived from that cut.
+     - global route of prs_top, with its congestion map and overflow in the
+       run record. Planned.
+   * - 12
+     - The locked cell counts (44,000 and 30,000) are twice the estimates, so
+       a 66,000-cell partition would pass the size check.
+     - minor
+     - No change. The lock is a ceiling at twice each estimate, because
+       synthesis settings alone move the count by half. The planned sizes
+       stay 22,000 and 15,000, ``NUM_CONTEXTS`` is set to come nearest them,
+       and the project's floorplan check holds utilization to 53%.
+     - cell counts at the first synthesis and after ``NUM_CONTEXTS`` is set,
+       in the run table. Planned.
+   * - 13
+     - A header carries eight labels, all with S = 0 and the action
+       continue. After the eighth pass the depth is 8 and the window has no
+       word for it. A 3-bit depth wraps to label 0 and the context loops
+       for ever, so its result never comes, the order FIFO head waits,
+       credits run out and all eight engines stop until reset. An eighth
+       label with S = 1 would need an inner word outside the beat.
+     - serious
+     - The parse ends after the eighth label whatever its S bit or action,
+       with a label count of 8 and the too-deep flag, which sends the header
+       to the slow path. The result leaves in order. The depth check comes
+       before the depth advances, so the depth never wraps.
+     - labels run, with eight-label stacks whose eighth label has S = 0 and
+       S = 1, is an entropy label indicator or misses, and the random run
+       with stacks of up to eight labels. Planned.
+   * - 14
+     - The core has taken table write A and an engine waits up to 16 cycles
+       to commit it. ``cfg_rst_n`` lasts one ``cfg_clk`` cycle, and a busy
+       synchronizer that clears to idle reads idle right after it. A write
+       B in the first cycle after the reset is accepted, the core finishes
+       A and raises its acknowledge while B is pending, and B is
+       acknowledged without being written.
+     - serious
+     - The busy synchronizer resets to busy. The port accepts no request
+       that needs the core until the core's idle level has passed both
+       synchronizer flops.
+     - cfg_reset run, with a control reset while a table write waits to
+       commit and a new write in the first cycle after the reset, checking
+       both entries and the acknowledge count. Planned.
+
+The reviews also worked through the following cases without finding a
+fault:
+
+- one header per cycle with seven-label stacks and table writes running,
+  which the workload run measures
+- table writes committing within about eight cycles, because the inner pass
+  reads no bank
+- every label case fitting the six stages of a pass
+- the pin counts per edge at both levels
+- the header's 301 ps from the pins to a west-strip flop, and the 490 ps
+  left after the result budget
+- no stagger group over 30% of the scan flops, to be checked again with the
+  flop counts of the first synthesis

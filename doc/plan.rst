@@ -1,0 +1,833 @@
+Salvadora-PRS
+=============
+
+Salvadora-PRS is the MPLS label-stack parser of one ingress pipeline. It
+accepts one 288-bit header beat per cycle at 1.0625 GHz (941.18 ps), walks the
+label stack in eight parse engines, classifies the payload behind the stack
+and releases one 88-bit result per header in the order of arrival. The chip
+has four of these units. What is seen at the ports and in the registers, and
+the parse rules themselves, are given in the Interface note and are not
+repeated here.
+
+The block is built in ASAP7 as two levels. The parse engine ``prs_engine`` is
+hardened once and placed eight times. The top ``prs_top`` holds dispatch,
+ordering, the control port and the test logic.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Partition (8 copies, ``u_engine0`` to ``u_engine7``)
+     - ``prs_engine``
+   * - Top
+     - ``prs_top``
+   * - Sign-off configurations
+     - ``signoff/prs_engine.toml`` and ``signoff/prs_top.toml``, with the
+       fixed limits in ``signoff/prs_engine.limits.toml`` and
+       ``signoff/prs_top.limits.toml``
+   * - Design descriptions
+     - ``designs/prs_engine.json`` and ``design.json`` (top)
+   * - Modes
+     - ``func``, ``shift``, ``capture``
+   * - Clocks
+     - ``clk`` (core), ``cfg_clk`` (control port), ``scan_clk0`` to
+       ``scan_clk3`` on port ``scan_clk[3:0]`` (top only)
+   * - Resets
+     - ``rst_n`` (core) and ``cfg_rst_n`` (control port), both active low
+   * - Sizing parameter
+     - ``NUM_CONTEXTS``, 12 to 32 allowed, set to 32 (see Figures from the first synthesis)
+   * - Port prefixes, at both levels
+     - ``hdr_`` header, ``res_`` result, ``cfg_`` control port, ``scan_``
+       test, ``tbl_`` table-write broadcast, ``crd_`` context credits
+
+Throughput
+----------
+
+Every header costs one engine pass per label and one for the inner parse. The
+parse rules cap this at eight passes, either seven labels and the inner pass
+or eight labels. Eight engines each issue one pass per cycle, so at eight
+passes a header the block takes exactly one header per cycle and has no spare
+pass. Shorter stacks and early misses cost fewer passes.
+
+A pass takes six cycles from issue to reissue, and a context waits behind the
+others for its next pass. An engine therefore issues every cycle only while at
+least six of its contexts are ready. We size the contexts with Little's law:
+
+- Round-robin dispatch gives each engine one header every eight cycles at
+  full rate.
+- A header holds its context and its credit for eight passes (48 cycles),
+  plus the window load, the result hand-off and the credit's way back to the
+  west strip, about 55 cycles in all.
+- Each engine then holds about 55 / 8 = 7 headers at a time, which covers
+  the six that keep it issuing.
+
+With ``NUM_CONTEXTS`` at 16, nine contexts are left for the credit round trip
+and for results that wait on the result link or on ``res_ready``. At 12 the
+spare is five, and throughput holds over the whole range from 12 to 32.
+
+Because no pass is spare, an issue slot that is lost is never made up. Table
+writes and the clear walk take no issue slot while headers wait, with one
+exception. A buffered table word is committed in the first cycle in which P2
+addresses another bank or none. With four banks a lookup meets the buffered
+bank in about one cycle of four, and the inner pass reads no bank, which at
+full rate is one pass in eight. A commit therefore usually waits a few
+cycles, and at full rate about eight at most. Only traffic that keeps one bank
+busy for 16 cycles forces the commit into an issue slot, at the cost of one
+pass.
+
+The testbench's workload run offers seven-label stacks every cycle with table
+writes running and prints ``FIGURE hdr_per_kcycle N``, the headers accepted
+per 1,000 cycles over its steady-state window. The top's limits hold it to at
+least 1,000.
+
+Engine pass pipeline
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - P0 issue
+     - Round-robin pick of a ready context and read of its state from flops.
+       The window read address is the context, and the macro is depth / 2.
+   * - P1 window
+     - 64-bit read data, select of the 32-bit entry at depth (the half is
+       depth mod 2), register.
+   * - P2 hash
+     - Fold of the 20-bit label into bank and word index, then address and
+       enable of that one bank.
+   * - P3 table
+     - 256x64 read data, bank mux, tag compare of both slots, hit and action,
+       register.
+   * - P4 decide
+     - Special labels (0 to 15), entropy label indicator and entropy label,
+       S bit, action, depth check, and the next step: another label pass, the
+       inner pass or the end of the parse.
+   * - P5 update
+     - Context state written. A context that goes on is ready again, and one
+       whose parse has ended holds its result until release.
+
+On the inner pass P1 selects the word behind the bottom label, P2 and P3 read
+no bank, and P4 classifies the payload. The hash, the bucket layout and the
+classification are those of the Interface note (Parse rules, Label table).
+
+End of the parse
+~~~~~~~~~~~~~~~~
+
+Depth counts the label passes of a header from 0 and is 3 bits wide. It
+advances in P5 only when another pass follows, and every following pass reads
+the entry at the new depth. After a label pass P4 takes the first of these
+that applies:
+
+1. The label missed. The parse ends with the miss flag and no inner pass.
+2. The depth is 7. The parse ends with the too-deep flag, whatever the
+   label's S bit, kind or table action.
+3. The label has S = 1. The depth advances, the inner pass follows, and the
+   parse ends after it.
+4. Otherwise the depth advances and the next label pass follows.
+
+The depth check comes before S and the action, so a stack of eight labels
+costs exactly eight passes. An eighth entry with S = 1 gets no inner pass,
+because its payload word lies outside the beat. The depth never wraps and no
+pass reads past the eighth word. The header leaves as an ordinary result in
+its turn, with a label count of 8 and the too-deep flag, which sends it to the
+slow path. A miss on the eighth label ends the parse as a miss, without the
+too-deep flag.
+
+Order inside the engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A new header is written into all four window macros at once, at the address
+of a free context. The context becomes ready in the cycle after the write. The
+register file gives no defined read data for a word that is written in the
+same cycle, so the first pass must not issue in the write cycle.
+
+Contexts finish out of order, because stacks differ in depth. The engine keeps
+its own dispatch order and offers the oldest context's result once it is
+complete. The credit goes back (``crd_return``) in the cycle in which that
+result leaves the engine, and only then is the context free.
+
+Table path (P3)
+~~~~~~~~~~~~~~~
+
+P3 carries the known critical path: SRAM clock to output, a 4:1 bank mux on
+64 bits, two 20-bit tag compares and the hit select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 941
+   * - Setup uncertainty
+     - 28
+   * - SRAM clock to output, 218 ps on the typical-only view plus 10% derate
+     - 240
+   * - Left for the bank mux, compares, hit select, wires and setup, with 5%
+       OCV
+     - 673
+
+The bank mux gathers data from two logic channels. We place the two bank
+pairs in the middle of the partition's outer edge and the window pairs at its
+ends, which puts the bank channels about 46 um apart instead of over 100 um.
+
+The table path must be within 5% of the period (47 ps of negative slack at
+most) in placed timing at SS before the flow goes further. All six stages are
+in use, so no stage is spare. If P3 misses, we take the fallback, in which P3
+registers the two tag-equal bits and both slots' actions and P4 takes the hit
+select (slot 0 first) together with the decide logic. The pass stays six
+cycles long and throughput is unchanged.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 10 10 16 18
+
+   * - Use
+     - Macro
+     - Per engine
+     - Total
+     - Ports
+     - Size (um)
+   * - Context windows, one 64-bit word per context in each macro
+     - ``fakeregfile_64x64``
+     - 4
+     - 32
+     - 1 read, 1 write
+     - 8.36 x 28.00
+   * - Label table banks, two 32-bit entries a word
+     - ``fakeram_256x64``
+     - 4
+     - 32
+     - 1 read/write
+     - 16.72 x 42.00
+
+A window holds the 256-bit header beat, 64 bits in each macro. A window word
+is written once when the header is loaded and read once per pass, and only the
+macro that holds the current entry is read. The write port carries nothing
+else, and its write mask is held at all ones.
+
+The kit's simulation models cannot be used. The register file's model has the
+pins of a single-port memory, which do not match its LEF, and the 256x64
+model ORs the write data into the stored word. We write a model for each
+macro, with the LEF's pin names and under the macro's own name. A write
+replaces the whole word. Read data is valid in the cycle after an enabled read
+and unknown otherwise. Every macro sits behind a wrapper in ``rtl/``, and the
+wrappers hold the chip enables low while ``scan_en`` is high, so the macros
+stay idle in shift.
+
+Table writes
+~~~~~~~~~~~~
+
+The bank has no write mask, so the control port stages a whole 64-bit word
+and the broadcast always writes both slots of a bucket. Every engine takes
+the word into a one-word buffer and commits it as described under
+Throughput. The top sends the next word only after every engine has reported
+its commit (``tbl_done``), and the control port acknowledges the write only
+then.
+
+After a core reset every engine clears its four banks in 256 cycles, one
+word index a cycle in all four banks at once. The engine reports the end of
+its walk on ``tbl_ready``. The top dispatches no header and broadcasts no
+table word before every engine has ended its walk.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Place
+     - Work
+   * - ``prs_ingress``
+     - West strip
+     - Header port register, credit counters, round-robin engine select,
+       order record
+   * - ``prs_column`` (x4)
+     - Spine, one per column
+     - Header stage for its two engines, result link stage, per-engine
+       counters
+   * - ``prs_egress``
+     - East strip
+     - Per-engine result queues, release in dispatch order, result port
+       register and skid
+   * - ``prs_ctrl``
+     - Spine centre, south side
+     - Control port, register file, crossings into ``clk``, table-write
+       broadcast, counter snapshot
+   * - ``prs_clock_group`` (x4)
+     - Spine, one per column
+     - Clock mux of the group, ``clk`` or ``scan_clk[g]`` by ``scan_mode``
+   * - ``prs_reset_sync`` (x2)
+     - Next to its clock root
+     - Two-flop reset synchronizer, bypassed by ``scan_mode``
+
+Dispatch gives each header to the next engine in round-robin order that holds
+a credit, and only while the order FIFO has room. The FIFO records the engine
+of every header (3 bits) from dispatch to release. A header can be in a
+context, on a result link or in an egress queue until it is released, so the
+FIFO holds 8 x (``NUM_CONTEXTS`` + queue depth + link stages) entries. Its
+full flag also stops dispatch. The egress releases the queue heads in the
+order that the FIFO gives.
+
+The two engines of a column share one result link to the egress, with credit
+flow control into a small queue per engine. A link carries one result a
+cycle, while its two engines produce one result every four cycles at full
+rate. The counters of each engine count at the top, from the dispatch and
+result streams.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 0.941176 ns and ``cfg_clk`` 5.0 ns, asynchronous
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``, 5.0 ns, rising at 0, 1.25, 2.5 and
+       3.75 ns
+   * - capture
+     - 1
+     - free, timed
+     - ``scan_clk0`` to ``scan_clk3``, 5.0 ns, all rising at 0
+
+Stagger group g is column g. It contains engines g and g + 4 and the top's
+flops in column g. The west strip joins group 0, the east strip group 3, and
+``prs_ctrl`` with the ``cfg_clk`` flops group 1. In test every flop of a
+group, in the top or in its two partitions, is clocked from ``scan_clk[g]``
+through one mux. The ``cfg_clk`` flops take ``scan_clk[1]`` through a mux of
+their own, placed beside the group 1 mux, and their insertion delay in test
+is held to the same bounds as the groups'. The partition has one clock port,
+``clk``, in every mode.
+
+The four phases come from the chip's test controller, one port each. We do
+not derive them inside the block from one shift clock. ASAP7 cell delay at
+SS is about twice that at FF, so a delay line that gives 1.0 ns steps at FF
+gives 2.0 ns at SS, and three steps no longer fit a 5.0 ns period.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and reaches the spine centre
+through the channel between columns 1 and 2. From there one balanced trunk
+runs along the spine, split to the middles of the two halves (164 um either
+side) and then to the column centres (82 um either side), where the four
+group muxes sit. Each
+``scan_clk[g]`` enters under its own column and its path to mux g is matched
+to the trunk's delay from ``clk``, with the same buffer cells and layers so
+that the match holds at both corners. Past the mux, each group's tree feeds
+its column stages and its two partitions.
+
+The group insertion delays stay within 50 ps of each other at SS and at FF,
+in every mode. Two bounds set that figure:
+
+- In shift the group edges are 1.25 ns apart, and a 50 ps spread leaves
+  1.20 ns between adjacent edges, above the 1.0 ns that the package needs.
+  The same holds from group 3 at 3.75 ns to group 0 at the next 5.0 ns edge.
+- In capture all four clocks rise together, and the spread becomes hold skew
+  on the header, result and table paths between columns, about 900
+  endpoints. A 250 ps spread would need about 460 um2 of hold cells there,
+  against the top's 168 um2 share (8% of its cell area). At 50 ps the repair
+  shrinks to roughly a fifth of that.
+
+Functional timing is tighter still. In func all groups carry ``clk``, and
+sign-off holds every port register to within 47 ps (5% of the period) of the
+mean arrival over all of the clock's port registers. The header registers
+(290) sit in group 0 and the result registers (90) in group 3, so the result
+registers lie at 290 / 380 = 76% of the group 0 to 3 spread from the mean. At
+a spread of 50 ps that is 38 ps, which leaves 9 ps for the skew among the
+result registers. We therefore balance the func tree so that the spread
+between groups 0 and 3 stays under 30 ps, which leaves 24 ps.
+
+Clock gates are ``ICGx1`` behind the ``prs_clock_gate`` wrapper. They gate
+context state, pipeline registers and counters, and their test enable is
+``scan_en``. ``clk`` and ``cfg_clk`` are asynchronous in func, and every
+crossing between them passes a two-flop synchronizer (``prs_sync``) or is a
+multi-bit value held stable under a level handshake.
+
+Scan
+----
+
+Every flop is a scan flop on a chain, and no chain crosses a group. A chain
+lies inside one partition or inside one column of the top and is clocked by
+one tree, so the shift paths carry no intended skew and need no lockup latch.
+The ``cfg_clk`` flops form chains of their own among those of group 1. Every
+data input of the partition is registered before it reaches a macro or a clock
+gate, and in the top every clock-gate enable comes from a flop of its own
+group. Shift mode therefore has no path between groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Chains
+     - Scan flops at 250 a chain, at most
+   * - ``prs_engine``
+     - 20
+     - 5,000
+   * - Top, per column group
+     - 20
+     - 5,000
+   * - Whole block
+     - 8 x 20 + 4 x 20 = 240
+     - 
+   * - One stagger group
+     - 2 x 20 + 20 = 60
+     - 
+
+The partition's chain count is fixed in its RTL as the width of ``scan_in``
+and ``scan_out``, and the top's ports carry every chain of both levels
+(Interface, Scan chains). At 32 contexts the partition has 4,202 scan flops,
+210 a chain. The east strip alone holds 3,779 of the top's flops, which is
+why the top has 20 chains in every group.
+
+No group may hold more than 30% of the scan flops. With F the scan flops of
+one partition, T_g those of the top in group g and T their sum, group g holds
+2F + T_g of 8F + T flops. The rule 2F + T_g <= 0.3 (8F + T) becomes ::
+
+    T_g <= 0.4 F + 0.3 T
+
+This holds for every group, however the top's flops fall, as long as
+T <= 0.57 F. Otherwise it must be checked per group, and the west strip
+(group 0), ``prs_ctrl`` (group 1) and the egress queues (group 3) are the
+candidates. The first synthesis gave F = 4,202 and T = 8,092, so T is above
+0.57 F and the groups were checked one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Top flops
+     - Group flops
+     - Share
+   * - 0 (column 0, west strip)
+     - 2,147
+     - 10,551
+     - 25.3%
+   * - 1 (column 1, control port)
+     - 1,277
+     - 9,681
+     - 23.2%
+   * - 2 (column 2)
+     - 889
+     - 9,293
+     - 22.3%
+   * - 3 (column 3, east strip)
+     - 3,779
+     - 12,183
+     - 29.2%
+
+Group 3 is within the 30% bar by a small margin, because the egress queues
+and the order record sit in the east strip. Any growth there must be checked
+against it.
+
+The test protocol holds all scan clocks low for one full period (5.0 ns)
+around every change of ``scan_en``. Without it, on the last shift period group
+3 shifts at 3.75 ns, and at the 2.0 ns scan budget ``scan_en`` may fall at
+5.75 ns, after a capture edge at 5.0 ns. In capture ``scan_en`` is free, and
+its fall is timed against all four clocks with the 2.0 ns scan budget. The
+chain and stagger-group map that goes to the test controller states the
+protocol.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins. Each passes a
+``prs_reset_sync`` next to its clock root, and ``scan_mode`` bypasses both.
+ASAP7 scan flops have no asynchronous reset, so every flop takes a synchronous
+reset from these synchronizers, and the clocks must run while a reset is low.
+
+The core synchronizer stretches any reset to at least 8 cycles. The
+synchronized core reset then reaches every top unit and every partition
+through the same number of register stages, so all of them enter and leave
+reset on the same cycle. A shorter or unequal reset lets an engine return a
+credit into a counter that the top has already cleared.
+
+What each reset does alone is given in the Interface note (Resets). The
+control port's side of it is built as follows:
+
+- A request that needs the core domain is carried by a level handshake. The
+  control side holds the request level and the request's fields stable, and
+  the core side returns two levels.
+- The busy level rises when the core takes a request and falls only when the
+  core is back at idle, after the request level has fallen.
+- The acknowledge level rises when the work is done and falls with busy. Read
+  data is held stable while it is high.
+- Both levels reach the control side through ``prs_sync``. The busy
+  synchronizer resets to busy (``RESET_VALUE`` 1), and the port raises no
+  request level while the synchronized busy level is high.
+
+A control reset clears the request level. A table write that the core side
+has already taken still completes in every engine, the core sees the request
+level low and goes back to idle, and only then does the port see idle and
+take the next request. The acknowledge of the old write can therefore never
+end a new request. If the busy synchronizer reset to idle instead, the port
+would read idle in the first cycle after a control reset while the core was
+still finishing a write, and a new write would be ended by the old write's
+acknowledge without ever being written.
+
+Floorplan
+---------
+
+The top is a rectangle with the partitions in two rows of four facing an
+east-west spine. Column g holds ``u_engine<g>`` in the north row (``R0``) and
+``u_engine<g+4>`` in the south row, mirrored (``MX``), so that every
+partition has its pins on the spine edge. Headers enter on the west edge into
+the west strip, results leave from the east strip, and clocks, resets,
+control and scan sit on the south edge, with each group's scan and scan clock
+pins under its own column. Routes from the south edge reach the spine on M7
+over the south row.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - Derivation
+     - Result
+   * - Standard cells
+     - 22,000 x 0.14 um2
+     - 3,100 um2
+   * - Table banks
+     - 4 x 16.72 x 42.00 um
+     - 2,809 um2
+   * - Windows
+     - 4 x 8.36 x 28.00 um
+     - 936 um2
+   * - Core at 53% utilization
+     - (3,100 + 3,745) / 0.53
+     - 12,900 um2
+   * - Height
+     - twice the bank height, 2 x 42
+     - 84 um
+   * - Width
+     - 12,900 / 84
+     - 154 um
+
+The height lets the eight macros stand along the outer edge and leaves the
+band towards the spine for standard cells, where the port registers sit. The
+macros stand in facing pairs, one ``MY`` and one ``R0``, so that the pin
+edges of a pair open onto a shared logic channel. The two bank pairs sit in
+the middle of the edge and the two window pairs at its ends. The macros take
+2 x 33.44 + 2 x 16.72 = 100.3 um of the 154 um edge, which leaves about 13 um
+for each of the four channels. The 154 x 84 um outline is rounded to the
+placement grid by the floorplan script, and utilization stays at 53% within
+rounding.
+
+The partition has 492 pins, all on its spine edge. That is 3.2 pins per um,
+one for every six M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports (Interface, Engine ports)
+     - In
+     - Out
+   * - ``clk``, ``rst_n``
+     - 2
+     -
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_handle``
+     - 289
+     -
+   * - ``res_valid``, ``res_ready``, ``res_data``, ``crd_return``
+     - 1
+     - 90
+   * - ``tbl_valid``, ``tbl_bucket``, ``tbl_data``, ``tbl_done``,
+       ``tbl_ready``
+     - 75
+     - 2
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - 16
+   * - Total
+     - 384
+     - 108
+
+Spine
+~~~~~
+
+The top cannot route east-west over the partitions, because M7 is vertical
+and M8 and M9 carry power. Every east-west signal therefore runs in the spine
+on M4 and M6. The busiest cut is between columns 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires crossing the cut
+     - Count
+   * - Header broadcast (data, handle, valid)
+     - 289
+   * - Result links of columns 0 to 2, about 90 each
+     - 270
+   * - Table-write broadcast
+     - 76
+   * - Counter read
+     - 40
+   * - Credits, commit reports and reset stages
+     - about 5
+   * - Total
+     - about 680
+
+M4 has 20.8 tracks per um (48 nm pitch) and M6 has 15.6 (64 nm pitch), 36.5
+tracks per um together. At 70% use, leaving the rest for power straps and
+detours, the cut needs 680 / (0.7 x 36.5) = 27 um. To that we add a landing
+band of 5 um along each row's pin edge, where the partitions' M5 pins turn
+into the column stages and no through route is planned, and 11 um of cell
+rows for the column stages, the clock muxes, ``prs_ctrl`` and the repeaters
+of the long buses. The spine is therefore 27 + 2 x 5 + 11 = 48 um high.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Derivation
+     - Result
+   * - Width
+     - west strip 24 + 4 x 154 + 3 channels x 10 + east strip 24
+     - 694 um
+   * - Height
+     - 2 rows x 84 + spine 48
+     - 216 um
+   * - Area
+     - 694 x 216
+     - 0.150 mm2
+
+Each strip gets 24 x 216 = 5,184 um2 for its units. The 24 um strip width
+is a first estimate, to be checked against the strips' synthesized area. The
+columns start at about x = 24, 188, 352 and 516 um and the rows at y = 0
+(south) and 132 um (north), with every figure rounded up to the placement
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data``, ``hdr_handle``
+     - 290
+   * - East
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - 90
+   * - South
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n`` and the control port
+       (4 + 83), ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (4 + 1 + 1 + 240 + 240)
+     - 573
+   * - North
+     - none
+     - 0
+
+The header pins take 120 um of the west edge and the result pins 80 um of
+the east edge, both centred on the spine, on M4. That is 2.4 and 1.1 pins per
+um against 20.8 tracks per um. The south pins lie on M7 across the whole
+edge, 0.64 pins per um against 15.6 tracks per um. ``clk`` sits at the
+middle of the south edge with the control port and resets beside it, and
+each column's part of the edge carries its 44 chain inputs, 44 chain outputs
+and its scan clock.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Top interface
+     - Budget, each way
+     - Left inside the top
+   * - ``hdr_``
+     - 612 ps
+     - 941 - 612 - 28 = 301 ps
+   * - ``res_``
+     - 423 ps
+     - 941 - 423 - 28 = 490 ps
+   * - ``cfg_``
+     - 2.0 ns on ``cfg_clk``
+     - 2.97 ns
+   * - Every port in shift and capture
+     - 2.0 ns on the group's scan clock
+     - 2.97 ns
+
+Budgets count from the mean clock arrival at the port registers. The 301 ps
+after the header pins reach only a flop in the west strip next to them. The
+header is then broadcast by one register stage per column.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every functional port of the partition runs between a column-stage flop in
+the spine and a port register at the partition edge. The top's tree balances
+its column stages against the partition's port registers, taking the
+partition's insertion delay from its timing abstract, and we allow the same
+47 ps between them as at the top's ports. That leaves 941 - 28 - 47 = 866 ps
+of each cycle to share between the two sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Direction
+     - Top's share
+     - Skew
+     - Partition's share
+     - Partition budget
+   * - Into the partition
+     - 471 ps
+     - 47 ps
+     - 395 ps
+     - 518 ps (55%)
+   * - Out of the partition
+     - 424 ps
+     - 47 ps
+     - 442 ps
+     - 471 ps (50%)
+
+The input side gives the top the larger share, because each header-stage
+flop drives the pins of both partitions of its column, one of them across the
+spine, while inside the partition an input lands on a port register next to
+its pin. The output side is split about evenly. Each share is several times
+what a flop, a buffer pair and under 60 um of wire need. The minimum delays
+are 0, and the top keeps at least 55 ps (the 47 ps skew and the 8 ps hold
+uncertainty) on its own side of each path at FF. These budgets hold in shift
+and capture as well, where the group's scan clock reaches both ends.
+
+The chains run from the top's pins straight to the partition, with no column
+stage between. In shift and capture the partition's scan ports therefore get
+the top's 2.0 ns plus 0.3 ns for the top's wiring, 2.3 ns each way. In func
+they are timed at the same share of the period (2.3 / 5.0 x 941 = 433 ps), so
+that the chains and the ``scan_en`` tree are repaired at the functional
+period.
+
+The top is timed against the partition's abstract and flat across the
+hierarchy, not against these budgets, so a mismatch between the levels shows
+up there.
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold
+at SS and FF with 8 ps. SLVT stays under 35% of the cells and hold buffers
+under 8% of the cell area at each level.
+
+Power and IR
+------------
+
+Partitions route on M1 to M6 and bring their supply straps up to M6 as block
+pins. The top routes signals on M1 to M7 and builds an M7, M8 and M9 mesh that
+lands on the partitions' M6 straps. The supply enters from bumps on a 50 um
+grid over the whole outline, alternating VDD and VSS, which the sign-off IR
+run takes as the top's sources.
+
+The target is 3% per rail at 1.25 times the peak functional load. Static drop
+is linear in current, so at the workload's own power the limit is 3 / 1.25 =
+2.4%. The drops of the two levels add, and we split the 2.4% as follows:
+
+- 0.6% for the partition. It is fed over all of its M6 straps and should
+  drop about half of that at its estimated 2.6 W/mm2.
+- 1.8% for the top. It carries every partition's current from the bumps
+  through M9, M8 and M7, and each rail's bumps are 100 um apart along a row.
+
+The workload run is the peak load (seven-label stacks every cycle with table
+writes running). The shift workload is a second power variant of each level
+with the same limits.
+
+Macro power is added per instance from the figures below. These come from
+abstract models and every result that uses them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level
+     - Mode
+     - SRAMs
+     - Macro power
+   * - ``prs_engine``
+     - func
+     - 4 x 3.0 + 4 x 2.0 mW
+     - 20 mW
+   * - ``prs_engine``
+     - shift
+     - 8 x 0.1 mW
+     - 0.8 mW
+   * - ``prs_top``
+     - func
+     - 8 partitions x 20 mW
+     - 160 mW
+   * - ``prs_top``
+     - shift
+     - 64 x 0.1 mW
+     - 6.4 mW
+
+At the top the SRAMs alone draw 160 mW over 0.150 mm2. The kit's Liberty for
+both macros already carries internal power (1.345 pJ an edge) and leakage,
+worth about 3.0 mW for a 256x64 at full rate, which would count the macros
+twice. The power runs therefore read a run-time copy of each macro's Liberty,
+made by a script under ``build/``, with its power groups removed.
+
+Figures from the first synthesis
+--------------------------------
+
+The partition was synthesized at the slow corner for several context counts
+(runs, First synthesis and the number of contexts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CONTEXTS``
+     - Partition cells
+   * - 12
+     - 4,753
+   * - 16
+     - 5,727
+   * - 24
+     - 7,296
+   * - 32
+     - 9,196
+
+No allowed value comes near the planned 22,000 cells, and 32 comes nearest,
+so the parameter file sets ``NUM_CONTEXTS`` to 32. At 32 the partition holds
+4,202 scan flops. The top synthesizes to about 19,000 cells and 8,092 flops
+against the planned 15,000, and about 4,300 of its cells are inverters that
+come with scan flops that have only an inverted output. The whole block is
+therefore about 93,000 cells at synthesis against the planned 191,000, with
+its 64 SRAMs.
+
+The planned sizes stay at 22,000 cells for the partition and 15,000 for the
+top. The locked cell limits are twice these estimates, and utilization is
+held to 53% by the project's own floorplan check. The partition's outline
+comes from its measured cells and macros at that utilization, and the top's
+outline from the partition's abstract (see Floorplan).
