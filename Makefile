@@ -127,6 +127,16 @@ $(B)/final/$(DESIGN).png: $(B)/finish/done.sha flow/image.tcl
 
 image-$(DESIGN): $(B)/final/$(DESIGN).png
 
+# The README's small picture of the routed partition, at 0.25 um a pixel.
+doc/images/$(DESIGN).png: $(B)/finish/done.sha flow/image.tcl
+	@mkdir -p $(@D)
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' RESOLUTION=0.25 \
+	  IN_DEF=$(abspath $(B))/final/$(DESIGN).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(B)/final/readme_image.log 2>&1 \
+	  || { tail -20 $(B)/final/readme_image.log; exit 1; }
+
+readme-image-$(DESIGN): doc/images/$(DESIGN).png
+
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with several
 # corners loaded every view takes the slow corner's clock-to-output.
@@ -251,7 +261,9 @@ ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
 ci-early-prs_top: $(TOP_B)/synth/done.sha macro-libs
 	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
 
-ci: ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top bench-contexts
-	@echo "CI: every step passed"
+CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top bench-contexts
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 .PHONY: ci ci-lock ci-bench-prs_top ci-bench-prs_engine ci-early-prs_engine ci-early-prs_top

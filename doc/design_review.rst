@@ -10,7 +10,7 @@ review of the plan.
 
 A serious case loses or misorders data, hangs the block or misses a target. A
 minor one is a wrong claim or a margin that the plan had not shown. A test or
-run marked planned is not built yet.
+run marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ run marked planned is not built yet.
      - The order FIFO holds 8 x (``NUM_CONTEXTS`` + queue depth + link
        stages) entries, and its full flag also stops dispatch.
      - backpressure run, and the NUM_CONTEXTS 12 and 32 runs (make
-       bench-contexts). Planned.
+       bench-contexts). Passes at 12, 16 and 32 contexts.
    * - 2
      - A core reset ends at cycle 0, and a table write is committed at cycle
        11 and acknowledged. The clear walk then erases it at cycle 200, or
@@ -42,7 +42,7 @@ run marked planned is not built yet.
        after the walk.
      - core_reset run, with a table write in the first cycle after
        ``rst_n`` rises and one during the walk, then lookups of both
-       entries. Planned.
+       entries. Passes.
    * - 3
      - The core takes table write W1 and ``cfg_rst_n`` pulses. W2 starts
        about 21 cycles later and receives W1's acknowledge in the next
@@ -52,7 +52,7 @@ run marked planned is not built yet.
        until the core side is seen idle through a synchronized busy level.
      - cfg_reset run, with a control reset during a pending table write and
        a new write in the first cycle after it, checking both entries and
-       the acknowledge count. Planned.
+       the acknowledge count. Failed on the first RTL, then passed after the port fix (runs, First bench run on the RTL).
    * - 4
      - The group clock trees differ by 250 ps. In func the port registers
        must lie within 47 ps of their mean arrival, but the header registers
@@ -67,7 +67,7 @@ run marked planned is not built yet.
        under 30 ps.
      - sign-off clocks check in func (port skew), a script of our own for
        the group insertion spread and the adjacent-edge spacing at SS and
-       FF, and the hold-buffer share script. Planned.
+       FF, and the hold-buffer share script. Planned: the top's clock tree is not built yet.
    * - 5
      - ``scan_en`` was held constant in every mode, so its change was never
        timed. On the last shift period group 3 shifts at 3.75 ns, and at
@@ -80,7 +80,7 @@ run marked planned is not built yet.
        states it.
      - sign-off slack check in capture, on ``scan_en``, and the scan shift
        simulation through every chain across shift, capture and shift
-       again on the netlist. Planned.
+       again on the netlist. The partition's capture timing passes; the top's and the gate-level shift simulation are planned.
    * - 6
      - SRAM power is counted twice. The kit's ``fakeram_256x64`` Liberty
        gives 1.345 pJ an edge and 129 uW of leakage, 2.99 mW at 1.0625 GHz,
@@ -91,7 +91,7 @@ run marked planned is not built yet.
        power groups, and macro power comes only from the per-instance
        figures.
      - sign-off power check at both levels, with macro power of 4 x 3.0 +
-       4 x 2.0 mW per partition in func and 8 x 0.1 mW in shift. Planned.
+       4 x 2.0 mW per partition in func and 8 x 0.1 mW in shift. The partition reads 20.0 mW of macro power (runs, Partition routed, streamed and checked). The top and the shift workload are planned.
    * - 7
      - An IR split of 1.0% to the partition and 1.4% to the top leaves the
        top short. The SRAMs alone draw 160 mW over about 0.15 mm2, and with
@@ -103,7 +103,7 @@ run marked planned is not built yet.
        all at the workload's power, which is 3% at 1.25 times that power.
      - sign-off ir check at both levels with the bumps as sources, on the
        functional and the shift workload. A first grid run on the placed top
-       sizes the M8 and M9 straps. Planned.
+       sizes the M8 and M9 straps. The partition drops 0.46% (runs, Partition routed, streamed and checked). The top is planned.
    * - 8
      - The plan offered a spare stage for the table-path fallback, but P0 to
        P5 fill all six cycles of a pass.
@@ -111,7 +111,7 @@ run marked planned is not built yet.
      - The fallback registers the tag-equal bits and both actions in P3 and
        moves the hit select into P4 with the decide logic.
      - placed timing of prs_engine at SS, with the table path within 5% of
-       the period. Planned.
+       the period. Passes: the table path had about 150 ps to spare when placed (runs, Partition placed at 32 contexts).
    * - 9
      - Buckets of two cannot hold 2,048 arbitrary labels. With random labels
        about 10% cannot be placed at 1,024 labels and 27% at 2,048.
@@ -119,8 +119,8 @@ run marked planned is not built yet.
      - The specification gives the hash and requires the control plane to
        keep at most two labels in a bucket. A third label misses and goes to
        the slow path.
-     - buckets run, which fills one bucket with two labels, checks that both
-       hit and that a third label misses. Planned.
+     - table run, which fills one bucket with two labels, checks that both
+       hit and that a third label misses. Passes.
    * - 10
      - A one-cycle core reset reaches the top and the engines two cycles
        apart. An engine returns a credit into a counter that is already
@@ -129,7 +129,7 @@ run marked planned is not built yet.
      - The core reset is stretched to at least 8 cycles and reaches every
        unit through the same number of register stages.
      - core_reset run, with a one-cycle ``rst_n`` pulse in mid-traffic, then
-       full-rate traffic with order and credit checks. Planned.
+       full-rate traffic with order and credit checks. Passes.
    * - 11
      - The 36 um spine is nearly full. The cut between columns 2 and 3
        carries about 945 wires against about 983 usable M4 and M6 tracks.
@@ -137,7 +137,7 @@ run marked planned is not built yet.
      - The two engines of a column share one result link, which brings the
        cut to about 680 wires, and the spine is 48 um, derived from that cut.
      - global route of prs_top, with its congestion map and overflow in the
-       run record. Planned.
+       run record. Planned: the placed top still shows 3,862 overflowed gcell edges (runs, Top placed on the partition's views).
    * - 12
      - The locked cell counts (44,000 and 30,000) are twice the estimates, so
        a 66,000-cell partition would pass the size check.
@@ -147,7 +147,7 @@ run marked planned is not built yet.
        stay 22,000 and 15,000, ``NUM_CONTEXTS`` is set to come nearest them,
        and the project's floorplan check holds utilization to 53%.
      - cell counts at the first synthesis and after ``NUM_CONTEXTS`` is set,
-       in the run table. Planned.
+       in the run table. Done (runs, First synthesis and the number of contexts).
    * - 13
      - A header carries eight labels, all with S = 0 and the action
        continue. After the eighth pass the depth is 8 and the window has no
@@ -160,9 +160,9 @@ run marked planned is not built yet.
        with a label count of 8 and the too-deep flag, which sends the header
        to the slow path. The result leaves in order. The depth check comes
        before the depth advances, so the depth never wraps.
-     - labels run, with eight-label stacks whose eighth label has S = 0 and
+     - vectors run, with eight-label stacks whose eighth label has S = 0 and
        S = 1, is an entropy label indicator or misses, and the random run
-       with stacks of up to eight labels. Planned.
+       with stacks of up to eight labels. Passes.
    * - 14
      - The core has taken table write A and an engine waits up to 16 cycles
        to commit it. ``cfg_rst_n`` lasts one ``cfg_clk`` cycle, and a busy
@@ -176,7 +176,7 @@ run marked planned is not built yet.
        synchronizer flops.
      - cfg_reset run, with a control reset while a table write waits to
        commit and a new write in the first cycle after the reset, checking
-       both entries and the acknowledge count. Planned.
+       both entries and the acknowledge count. Passes.
 
 The reviews also worked through the following cases without finding a
 fault:

@@ -5,5 +5,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(IN_DEF)
 
 # The supply straps would hide the cells and signal wires.
-save_image -resolution 0.1 -display_option {Nets/Power false} \
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(PICTURE)

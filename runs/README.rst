@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV derates and 28 ps of setup
+uncertainty; before the clock tree the clocks are ideal. Cell counts leave out
+taps, end caps and fill. Overflow is the global router's count of gcell edges
+short of tracks. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `first-synthesis`_
+     - prs_engine
+     - 657635d
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,727 (16 contexts), 9,196 (32)
+     - 5,426 at 32, macros included
+   * - `engine-placed`_
+     - prs_engine
+     - 46af9c3
+     - detailed placement
+     - 0 (worst slack +60.6)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,196 synthesized
+     - 5,950 placed, 54.5% of the core
+   * - `top-placed`_
+     - prs_top
+     - 4bdb575
+     - detailed placement
+     - 0 (worst slack +45.7)
+     - 0
+     - not run
+     - 3,862 edges, max 5 tracks
+     - not run
+     - 19,028 synthesized
+     - 100,665 placed, 72% of the core
+   * - `engine-routed`_
+     - prs_engine
+     - 2b884b6, 4dcecbc
+     - GDS and views
+     - 0 (worst slack +60.2, then +76.5 with the denser macro grid)
+     - 0
+     - +8.5 at FF
+     - 0 after routing
+     - 0
+     - 12,300 routed
+     - 2,375 cells, 56.3% of the core
+   * - `bench-first-run`_
+     - prs_top
+     - 6aaf0bb
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+.. _first-synthesis: first-synthesis.rst
+.. _engine-placed: engine-placed.rst
+.. _top-placed: top-placed.rst
+.. _engine-routed: engine-routed.rst
+.. _bench-first-run: bench-first-run.rst
