@@ -20,21 +20,23 @@ foreach bterm [$block getBTerms] {
   if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] getName] eq $port_buffer} {
     continue
   }
+  # The port keeps its own net, which carries the port's name in the
+  # netlist; the logic moves to a new inner net on the far side of the buffer.
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$count]
-  set port_net [odb::dbNet_create $block port_net_$count]
+  set inner_net [odb::dbNet_create $block port_net_$count]
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMax]
   $buffer setPlacementStatus PLACED
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $pins {
-      $iterm connect $port_net
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $port_net
+  foreach iterm $pins {
+    $iterm connect $inner_net
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+  }
   $buffer setDoNotTouch 1
   incr count
 }
