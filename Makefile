@@ -225,6 +225,9 @@ $(TOP_B)/synth/inputs.sha: $(BUILD)/prs_engine/views/done.sha
 # TESTBENCH
 include tb/bench.mk
 
+# OWN CHECKS
+include checks.mk
+
 # SRAM VIEWS FOR SIGN-OFF
 # Copies of the SRAMs' Liberty files without power groups, which sign-off
 # reads in place of the kit's, since power counts each SRAM's power from the

@@ -1,0 +1,157 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure, on the partition's routed database
+# and the top's. SIM_RUN, the four-state simulator's compile-and-run command,
+# comes from the tools make include.
+CHECK_DIR := $(BUILD)/checks
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_LIBS := $(SLOW_LIBS) $(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_SLVT_,$(lib))))
+SRAM_MODELS := sim/fakeram_256x64.v sim/fakeregfile_64x64.v
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+
+.PHONY: sim-run-set
+sim-run-set:
+	@test -n "$(SIM_RUN)" || { echo "SIM_RUN is not set; include the tools make include"; exit 1; }
+
+# CELL MODELS
+# The kit's own Verilog models carry primitives and timing blocks, so the
+# checks simulate with models written from the Liberty instead.
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(foreach lib,$(CHECK_LIBS),--lib $(lib)) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $@
+
+cell-models: $(CELL_MODELS)
+
+# SCAN SHIFT
+# Every chain of the routed netlist is loaded from unknown state, captured
+# for one clock and unloaded, with the reset held off.
+SCAN_SHIFT_SIM = python3 scripts/scan_shift_sim.py --sim "$(SIM_RUN)" \
+  --models $(CELL_MODELS) $(foreach model,$(SRAM_MODELS),--models $(model))
+
+scan-shift-$(DESIGN): $(B)/finish/done.sha $(CELL_MODELS) sim-run-set
+	$(SCAN_SHIFT_SIM) --netlist $(B)/final/$(DESIGN).v --hold rst_n=1 --out $(CHECK_DIR)/scan_shift-$(DESIGN)
+
+# The top runs with every partition's netlist in place, so its 240 chains
+# are shifted whole, each group on its own clock at its offset in the period.
+SHIFT_OFFSETS := $(shell sed -n 's/^set shift_offsets {\([0-9 ]*\)}.*/\1/p' $(TOP_SETTINGS) | tr ' ' ,)
+
+scan-shift-$(TOP): $(TOP_B)/finish/done.sha $(CELL_MODELS) sim-run-set
+	@test -n "$(SHIFT_OFFSETS)" || { echo "no shift_offsets in $(TOP_SETTINGS)"; exit 1; }
+	$(SCAN_SHIFT_SIM) --netlist $(TOP_B)/final/$(TOP).v --block $(TOP_ENGINE_VIEWS)/prs_engine.v \
+	  --clock scan_clk --clock-offsets $(SHIFT_OFFSETS) --hold scan_mode=1 --hold rst_n=1 --hold cfg_rst_n=1 \
+	  --out $(CHECK_DIR)/scan_shift-$(TOP)
+
+# The bad netlist must fail on its chain 1, whose first flop has its scan
+# enable tied low, and pass chain 0, which runs through an inverter. The
+# second must fail because its chain runs from group 0 into group 1, whose
+# later edge takes the bit that group 0 has just shifted.
+test-scan-shift: $(CELL_MODELS) sim-run-set
+	@mkdir -p $(CHECK_DIR)
+	@if $(SCAN_SHIFT_SIM) --netlist tests/cases/scan_shift_bad.v --out $(CHECK_DIR)/scan_shift-bad \
+	  > $(CHECK_DIR)/scan_shift_bad.log; then \
+	  echo "scan_shift_sim passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "chain 1 length 2, .*: FAIL" $(CHECK_DIR)/scan_shift_bad.log
+	@grep -q "chain 0 length 2, 1 inverters between flops, inverting: pass" $(CHECK_DIR)/scan_shift_bad.log
+	@if $(SCAN_SHIFT_SIM) --netlist tests/cases/scan_shift_cross_bad.v --clock scan_clk --clock-offsets 0,1250 \
+	  --out $(CHECK_DIR)/scan_shift-cross-bad > $(CHECK_DIR)/scan_shift_cross_bad.log; then \
+	  echo "scan_shift_sim passed a chain from an early group into a later one"; exit 1; \
+	fi
+	@grep -q "chain 0 length 2, .*: FAIL" $(CHECK_DIR)/scan_shift_cross_bad.log
+	@echo "scan_shift_sim fails the bad netlists as it should"
+
+# UNKNOWN CONTROL OUTPUTS
+# Data inputs stay X for the whole run. The partition must give known
+# controls within the 6 cycles that the interface allows after rst_n falls,
+# the top within 16 ns, three periods of cfg_clk.
+XPROP_CHECK = python3 scripts/xprop_check.py --sim "$(SIM_RUN)" --file $(CELL_MODELS) \
+  $(foreach model,$(SRAM_MODELS),--file $(model))
+
+xprop-$(DESIGN): $(B)/finish/done.sha $(CELL_MODELS) sim-run-set
+	$(XPROP_CHECK) --top $(DESIGN) --file $(B)/final/$(DESIGN).v --out $(CHECK_DIR)/xprop-$(DESIGN) \
+	  --clock clk=0.941176 --reset rst_n --hold hdr_valid=0 --hold tbl_valid=0 --hold res_ready=1 \
+	  --hold scan_en=0 --reset-ns 30 --settle-ns 5.6 --run-ns 400
+
+XPROP_TOP_RUN := --clock clk=0.941176 --clock cfg_clk=5.0 --reset rst_n --reset cfg_rst_n \
+  --hold hdr_valid=0 --hold res_ready=1 --hold cfg_req=0 --hold scan_clk=0 --hold scan_mode=0 \
+  --hold scan_en=0 --reset-ns 80 --settle-ns 16 --run-ns 600
+
+xprop-$(TOP): $(CELL_MODELS) sim-run-set
+	$(XPROP_CHECK) --top $(TOP) $(foreach file,$(sort $(wildcard rtl/*.v)),--file $(file)) --incdir rtl \
+	  --out $(CHECK_DIR)/xprop-$(TOP) $(XPROP_TOP_RUN)
+
+xprop-netlist-$(TOP): $(TOP_B)/finish/done.sha $(CELL_MODELS) sim-run-set
+	$(XPROP_CHECK) --top $(TOP) --file $(TOP_ENGINE_VIEWS)/prs_engine.v --file $(TOP_B)/final/$(TOP).v \
+	  --out $(CHECK_DIR)/xprop-netlist-$(TOP) $(XPROP_TOP_RUN)
+
+# The bad slice must fail on out_valid, which has no reset.
+test-xprop: sim-run-set
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/xprop_check.py --sim "$(SIM_RUN)" --top xprop_bad --file tests/cases/xprop_bad.v \
+	  --out $(CHECK_DIR)/xprop-bad --clock clk=1.0 --reset rst_n --hold in_valid=0 --hold out_ready=0 \
+	  --reset-ns 10 --settle-ns 5 --run-ns 20 > $(CHECK_DIR)/xprop_bad.log; then \
+	  echo "xprop_check passed a bad design"; exit 1; \
+	fi
+	@grep -q "out_valid UNKNOWN" $(CHECK_DIR)/xprop_bad.log
+	@echo "xprop_check fails the bad design as it should"
+
+# CELL SHARES
+# Hold buffers are told by name: hold repair calls every buffer that it
+# inserts hold<n>, and no other instance carries that name.
+CELL_SHARES = python3 scripts/cell_shares.py --hold-names 'hold*' $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+cell-shares-$(DESIGN): $(B)/finish/done.sha
+	$(CELL_SHARES) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) $(B)/final/$(DESIGN).def
+
+cell-shares-$(TOP): $(TOP_B)/finish/done.sha
+	$(CELL_SHARES) --lef $(TOP_ENGINE_LEF) $(TOP_B)/final/$(TOP).def
+
+# The bad netlist must fail on both shares.
+test-cell-shares:
+	@mkdir -p $(CHECK_DIR)
+	@if $(CELL_SHARES) tests/cases/cell_shares_bad.v > $(CHECK_DIR)/cell_shares_bad.log; then \
+	  echo "cell_shares passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "FAIL SLVT share 50.0% is over 35%" $(CHECK_DIR)/cell_shares_bad.log
+	@grep -q "FAIL hold buffer share 33.33% is not under 8%" $(CHECK_DIR)/cell_shares_bad.log
+	@echo "cell_shares fails the bad netlist as it should"
+
+# FLOORPLAN TARGETS
+# The routed partition is held to 53% utilization within 3 points either
+# way, the tolerance that the floorplan settings give the placed design.
+# The top's channels are measured on its placed DEF.
+FLOORPLAN_TARGETS = python3 scripts/floorplan_targets.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+UTILIZATION_TOLERANCE := 0.03
+
+utilization-$(DESIGN): $(B)/finish/done.sha
+	$(FLOORPLAN_TARGETS) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --tolerance $(UTILIZATION_TOLERANCE) \
+	  $(B)/final/$(DESIGN).def
+
+channels-$(TOP): $(TOP_B)/detail_place/done.sha
+	$(FLOORPLAN_TARGETS) --lef $(TOP_ENGINE_LEF) --partition prs_engine $(TOP_B)/detail_place/detail_place.def
+
+# The bad partition must fail on utilization and the bad top on its 12 um
+# channel.
+test-floorplan-targets:
+	@mkdir -p $(CHECK_DIR)
+	@if $(FLOORPLAN_TARGETS) --tolerance $(UTILIZATION_TOLERANCE) tests/cases/utilization_bad.def \
+	  > $(CHECK_DIR)/utilization_bad.log; then \
+	  echo "floorplan_targets passed a bad partition"; exit 1; \
+	fi
+	@grep -q "FAIL utilization 2.5% is outside 53% +- 3" $(CHECK_DIR)/utilization_bad.log
+	@if $(FLOORPLAN_TARGETS) --lef tests/cases/channels_bad.lef --partition channels_bad_partition \
+	  tests/cases/channels_bad.def > $(CHECK_DIR)/channels_bad.log; then \
+	  echo "floorplan_targets passed a bad top"; exit 1; \
+	fi
+	@grep -q "FAIL channel between u_part1 and u_part2 is 12.00 um" $(CHECK_DIR)/channels_bad.log
+	@echo "floorplan_targets fails the bad floorplans as it should"
+
+# ALL CHECKS
+checks-$(DESIGN): scan-shift-$(DESIGN) xprop-$(DESIGN) cell-shares-$(DESIGN) utilization-$(DESIGN)
+checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP)
+test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets
+
+.PHONY: cell-models scan-shift-$(DESIGN) scan-shift-$(TOP) test-scan-shift xprop-$(DESIGN) xprop-$(TOP) \
+  xprop-netlist-$(TOP) test-xprop \
+  cell-shares-$(DESIGN) cell-shares-$(TOP) test-cell-shares utilization-$(DESIGN) channels-$(TOP) \
+  test-floorplan-targets checks-$(DESIGN) checks-$(TOP) test-checks
