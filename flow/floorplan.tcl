@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
 # OUTLINE
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The core is sized for the routed design, whose cells grow by the clock
+# tree, repair and hold buffers and the taps after this point.
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]

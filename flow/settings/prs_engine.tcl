@@ -15,6 +15,7 @@ set clock_port clk
 
 # FLOORPLAN
 set utilization 0.53
+set layout_growth 1.19                           ;# cell area, scan netlist to routed (taps, tree, repair, hold)
 set utilization_tolerance 0.03                  ;# placed design against the target
 set aspect_ratio 1.83                           ;# core width over height
 set core_margin 2.16                            ;# die edge to core, a multiple of 0.27 and 0.048
