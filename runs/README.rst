@@ -65,6 +65,17 @@ short of tracks. The record of each run is the file named in the first column.
      - 0
      - 12,300 routed
      - 2,375 cells, 56.3% of the core
+   * - `engine-signoff`_
+     - prs_engine
+     - 124ea90
+     - sign-off, SIGNOFF PASS
+     - 0 (setup slack +50.6)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,521 placed
+     - 2,391 cells, 52.9% of the core
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -82,3 +93,4 @@ short of tracks. The record of each run is the file named in the first column.
 .. _top-placed: top-placed.rst
 .. _engine-routed: engine-routed.rst
 .. _bench-first-run: bench-first-run.rst
+.. _engine-signoff: engine-signoff.rst

@@ -1,0 +1,16 @@
+name,figure,value
+prs_engine,bench_hdr_per_kcycle,1000
+prs_engine,bench_window_end_ns,5892
+prs_engine,bench_window_start_ns,3066
+prs_engine,cell_area_um2,2390.68
+prs_engine,core_area_um2,11700.4
+prs_engine,die_area_um2,12695.8
+prs_engine,excepted_endpoints,0
+prs_engine,exceptions,2
+prs_engine,hold_slack_ns,0.008409
+prs_engine,period_ns,0.941176
+prs_engine,power_mw,25.4058
+prs_engine,setup_slack_ns,0.050601
+prs_engine,synth_cells,9188
+prs_engine,timed_endpoints,32202
+prs_engine,wire_length_um,129906
