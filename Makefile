@@ -264,7 +264,8 @@ ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
 ci-early-prs_top: $(TOP_B)/synth/done.sha macro-libs
 	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
 
-CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top bench-contexts
+CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
+  bench-contexts test-checks xprop-$(TOP) scan-shift-$(DESIGN)
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
