@@ -11,7 +11,11 @@ set ocv_early 0.95
 # FLOORPLAN
 set west_strip 24.0
 set west_unit u_ingress
-set east_strip 24.0
+# The egress and its logic fill about 1,700 um2 of cells. With a 24 um strip
+# the placed design's global route was 3,900 gcell edges short, most of them
+# where the egress meets the spine, and the router did not converge. At
+# 40 um the placed design is 230 edges short.
+set east_strip 40.0
 set east_unit u_egress
 set strip_fence_height 100.0                    ;# each fence, centred on the spine
 set channel_max 10.0                            ;# between partitions of a row
@@ -45,16 +49,27 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.3
+set congestion_iterations 100
+set global_route_options {-allow_congestion}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # PLACEMENT
 set place_density 0.6
 set place_seed 1
+set fence_reach 200.0                           ;# um, logic cells that join a strip fence
+set fence_outside_pins 3                        ;# neighbours outside the fence that are allowed
+set fence_passes 8
 
 # REPAIR
 set max_wire_length 200
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+# The flow's constraints hold a few scan paths into the control port that
+# no repair can meet. With those the repair took the clock for out of reach
+# and downsized 10,000 cells, which then needed 2,500 hold buffers, so cells
+# only grow here.
+set setup_repair_options {-skip_size_down -skip_buffer_removal}
 
 # SCAN
 set scan_enable scan_en
@@ -71,3 +86,38 @@ set scan_flop_map {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set sync_first_stage {*stage1*}
+set shift_period 5000                           ;# ps
+set shift_offsets {0 1250 2500 3750}            ;# ps, rising edge of each group
+set edge_spacing_min 1000                       ;# ps, between adjacent groups' edges
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree is routed (19 ohm/um),
+# because the platform's 51 ohm/um overstates the insertion delay.
+set core_clock_port clk
+set control_clock_port cfg_clk
+set scan_mode_port scan_mode
+set clock_group_prefix u_clock_group
+set control_mux_prefix u_cfg_clock_mux
+set mux_clock_pin A1                            ;# core clock input of a group mux
+set mux_scan_pin B1                             ;# scan clock input
+set partition_clock_pin clk
+set partition_clock_slew 20.0                   ;# ps, at the partitions' clock pins
+set clock_wire_layer M5
+set trunk_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25                           ;# ps, port registers must sit within 47 ps of the mean
+# The builder's default puts a wide rule on every level of the tree here,
+# because the partitions cover most of the core. Only the roots get one, to
+# leave the strips' tracks to their logic.
+set clock_ndr root_only
+set trim_cell BUFx2_ASAP7_75t_L                 ;# delay cell in front of a mux
+set trim_step 19.0                              ;# ps, one trim cell at the slow corner
+set trim_rounds 24
+set core_clock_period 941.176                   ;# ps
+set group_spread_max 50                         ;# ps, between group insertion delays
+set hold_margin 6                               ;# ps
+set hold_buffer_names hold*
