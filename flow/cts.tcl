@@ -48,8 +48,11 @@ puts "cts: $count ports buffered"
 # The SRAM clock pins stay on the clock net while the tree is built, and
 # the builder balances them with the registers. Hung on leaf nets after the
 # tree, they were clocked later and took more hold buffers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+set skew_args {}
+if {[llength [info procs cts_skew_args]]} {
+  set skew_args [cts_skew_args $clock_max_skew]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$skew_args
 
 detailed_placement
 

@@ -174,10 +174,14 @@ set gated_names [lsort -unique [lmap net $gated_nets {$net getName}]]
 set root_names [lmap net $root_nets {$net getName}]
 puts "cts: [llength $root_names] root clock nets, [llength $gated_names] gated nets"
 set_wire_rc -clock -layer $clock_wire_layer
+set skew_args {}
+if {[llength [info procs cts_skew_args]]} {
+  set skew_args [cts_skew_args $clock_max_skew]
+}
 clock_tree_synthesis -clk_nets $gated_names -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  -apply_ndr $clock_ndr {*}$skew_args
 clock_tree_synthesis -clk_nets $root_names -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  -apply_ndr $clock_ndr {*}$skew_args
 detailed_placement
 
 set ::clock_tree_built 1
