@@ -505,6 +505,11 @@ over the south row.
 Partition
 ~~~~~~~~~
 
+The partition's core is sized from its synthesized cells at 32 contexts
+(runs, First synthesis and the number of contexts), allowing for the growth
+that the clock tree, repair, hold buffers and taps bring after the
+floorplan:
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
@@ -512,9 +517,12 @@ Partition
    * - Item
      - Derivation
      - Result
-   * - Standard cells
-     - 22,000 x 0.14 um2
-     - 3,100 um2
+   * - Standard cells after scan swap
+     - synthesized netlist
+     - 2,063 um2
+   * - Standard cells when routed
+     - 2,063 x 1.19, the growth measured on the first route
+     - 2,455 um2
    * - Table banks
      - 4 x 16.72 x 42.00 um
      - 2,809 um2
@@ -522,27 +530,25 @@ Partition
      - 4 x 8.36 x 28.00 um
      - 936 um2
    * - Core at 53% utilization
-     - (3,100 + 3,745) / 0.53
-     - 12,900 um2
-   * - Height
-     - twice the bank height, 2 x 42
-     - 84 um
-   * - Width
-     - 12,900 / 84
-     - 154 um
+     - (2,455 + 3,745) / 0.53
+     - 11,700 um2
+   * - Core outline
+     - aspect ratio 1.83, rounded to rows and sites
+     - 145.9 x 80.2 um
+   * - Die
+     - core and a 2.16 um margin on each side
+     - 150.2 x 84.5 um
 
 The height lets the eight macros stand along the outer edge and leaves the
 band towards the spine for standard cells, where the port registers sit. The
 macros stand in facing pairs, one ``MY`` and one ``R0``, so that the pin
 edges of a pair open onto a shared logic channel. The two bank pairs sit in
-the middle of the edge and the two window pairs at its ends. The macros take
-2 x 33.44 + 2 x 16.72 = 100.3 um of the 154 um edge, which leaves about 13 um
-for each of the four channels. The 154 x 84 um outline is rounded to the
-placement grid by the floorplan script, and utilization stays at 53% within
-rounding.
+the middle of the edge and the two window pairs at its ends. The planned
+estimate of 22,000 cells would have given a 154 x 84 um partition; the
+measured cells give a smaller core, and the routed partition reads 52.9%.
 
-The partition has 492 pins, all on its spine edge. That is 3.2 pins per um,
-one for every six M5 tracks.
+The partition has 500 signal pins, all on its spine edge. That is 3.3 pins
+per um, one for every six M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -565,11 +571,11 @@ one for every six M5 tracks.
      - 75
      - 2
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 17
-     - 16
+     - 21
+     - 20
    * - Total
-     - 384
-     - 108
+     - 388
+     - 112
 
 Spine
 ~~~~~
@@ -608,6 +614,9 @@ of the long buses. The spine is therefore 27 + 2 x 5 + 11 = 48 um high.
 Top outline
 ~~~~~~~~~~~
 
+The top's outline is derived by the floorplan script from the partition's
+abstract, read by query:
+
 .. list-table::
    :header-rows: 1
    :widths: 25 50 25
@@ -616,20 +625,20 @@ Top outline
      - Derivation
      - Result
    * - Width
-     - west strip 24 + 4 x 154 + 3 channels x 10 + east strip 24
-     - 694 um
+     - west strip 24.2 + 4 x 150.2 + 3 channels x 9.7 + east strip 40.0
+     - 694.2 um
    * - Height
-     - 2 rows x 84 + spine 48
-     - 216 um
+     - 2 rows x 84.5 + spine 48.1
+     - 217.1 um
    * - Area
-     - 694 x 216
-     - 0.150 mm2
+     - 694.2 x 217.1
+     - 0.151 mm2
 
-Each strip gets 24 x 216 = 5,184 um2 for its units. The 24 um strip width
-is a first estimate, to be checked against the strips' synthesized area. The
-columns start at about x = 24, 188, 352 and 516 um and the rows at y = 0
-(south) and 132 um (north), with every figure rounded up to the placement
-grid.
+The east strip is 40 um wide, not the 24 um first estimated. It holds the
+egress, with about 3,800 flops, and at 24 um its mouth overflowed in global
+routing (3,862 gcell edges short) and detailed routing diverged (runs, Top
+placed on the partition's views). The west strip stays at 24 um. The
+channels between partitions in a row are 9.72 um, within the 10 um bar.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +667,7 @@ the east edge, both centred on the spine, on M4. That is 2.4 and 1.1 pins per
 um against 20.8 tracks per um. The south pins lie on M7 across the whole
 edge, 0.64 pins per um against 15.6 tracks per um. ``clk`` sits at the
 middle of the south edge with the control port and resets beside it, and
-each column's part of the edge carries its 44 chain inputs, 44 chain outputs
+each column's part of the edge carries its 60 chain inputs, 60 chain outputs
 and its scan clock.
 
 Timing budgets
@@ -792,7 +801,7 @@ abstract models and every result that uses them is an estimate.
      - 64 x 0.1 mW
      - 6.4 mW
 
-At the top the SRAMs alone draw 160 mW over 0.150 mm2. The kit's Liberty for
+At the top the SRAMs alone draw 160 mW over 0.151 mm2. The kit's Liberty for
 both macros already carries internal power (1.345 pJ an edge) and leakage,
 worth about 3.0 mW for a 256x64 at full rate, which would count the macros
 twice. The power runs therefore read a run-time copy of each macro's Liberty,
