@@ -76,6 +76,17 @@ short of tracks. The record of each run is the file named in the first column.
      - 0
      - 12,521 placed
      - 2,391 cells, 52.9% of the core
+   * - `top-routed`_
+     - prs_top
+     - cbef73a
+     - GDS
+     - -195.5
+     - -2,349
+     - +4.8 at FF
+     - 58 edges after fences
+     - 28
+     - 38,670 (partitions aside)
+     - 6,022 cells
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -94,3 +105,4 @@ short of tracks. The record of each run is the file named in the first column.
 .. _engine-routed: engine-routed.rst
 .. _bench-first-run: bench-first-run.rst
 .. _engine-signoff: engine-signoff.rst
+.. _top-routed: top-routed.rst
