@@ -252,7 +252,8 @@ CI_OUT := $(BUILD)/ci
 ci-lock:
 	signoff lock
 
-ci-bench-prs_top: macro-libs
+# The top's configuration reads the bump feed points of the current die.
+ci-bench-prs_top: macro-libs $(TOP_B)/power_sources/done.sha
 	signoff run signoff/prs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-prs_top
 
 ci-bench-prs_engine: macro-libs
@@ -261,7 +262,7 @@ ci-bench-prs_engine: macro-libs
 ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
 	signoff run signoff/prs_engine.toml --early $(B)/scan_stitch/scan_stitch.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_engine
 
-ci-early-prs_top: $(TOP_B)/synth/done.sha macro-libs
+ci-early-prs_top: $(TOP_B)/synth/done.sha $(TOP_B)/power_sources/done.sha macro-libs
 	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
 
 CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \

@@ -146,12 +146,70 @@ test-floorplan-targets:
 	@grep -q "FAIL channel between u_part1 and u_part2 is 12.00 um" $(CHECK_DIR)/channels_bad.log
 	@echo "floorplan_targets fails the bad floorplans as it should"
 
+# SCAN MAP
+# The map for the chip's test controller, traced from the top's routed
+# netlist and the partition's, with the insertion delays that the group skew
+# run measures on the same database.
+SCAN_MAP = python3 scripts/scan_map.py --settings $(TOP_SETTINGS)
+
+scan-map-$(TOP): group-skew-$(TOP)
+	$(SCAN_MAP) --netlist $(TOP_B)/final/$(TOP).v --def $(TOP_B)/final/$(TOP).def \
+	  --block $(TOP_ENGINE_VIEWS)/prs_engine.v --port-layout \
+	  $(foreach corner,$(GROUP_SKEW_CORNERS),--skew-log $(corner)=$(TOP_B)/group_skew/group_skew_$(corner).log) \
+	  --out $(TOP_B)/scan_map
+
+# The bad netlist must fail on its chain 0, which runs from group 0 into
+# group 1, and on its chain 1 of three flops against a limit of two.
+test-scan-map:
+	@mkdir -p $(CHECK_DIR)
+	@if $(SCAN_MAP) --netlist tests/cases/scan_map_bad.v --max-length 2 --out $(CHECK_DIR)/scan_map-bad \
+	  > $(CHECK_DIR)/scan_map_bad.log; then \
+	  echo "scan_map passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "FAIL bit 0: chain crosses groups 0, 1" $(CHECK_DIR)/scan_map_bad.log
+	@grep -q "FAIL bit 1: chain holds 3 flops, more than 2" $(CHECK_DIR)/scan_map_bad.log
+	@echo "scan_map fails the bad netlist as it should"
+
+# FLAT TIMING
+# The top is linked down to the cells of every partition, with each
+# instance's own SPEF, and timed in every mode at both corners, one session
+# each. The top's flow writes no SPEF, so its wires are extracted here from
+# the final DEF.
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES := func shift capture
+FLAT_CORNERS := slow fast
+
+$(FLAT_DIR)/$(TOP).spef: $(TOP_B)/finish/done.sha scripts/top_spef.tcl
+	@mkdir -p $(@D)
+	env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS=$(abspath $(TOP_ENGINE_LEF)) \
+	  IN_DEF=$(abspath $(TOP_B))/final/$(TOP).def PLATFORM_DIR=$(PLATFORM_DIR) OUT_SPEF=$(abspath $@) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/top_spef.tcl > $(FLAT_DIR)/top_spef.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/top_spef.log; exit 1; }
+
+FLAT_ENV = DESIGN=$(TOP) PARTITION=prs_engine TOP_NETLIST=$(TOP_B)/final/$(TOP).v \
+  PARTITION_NETLIST=$(TOP_ENGINE_VIEWS)/prs_engine.v TOP_SPEF=$(FLAT_DIR)/$(TOP).spef MACRO_LIBS='$(MACRO_LIBS)'
+
+flat-timing-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	  for mode in $(FLAT_MODES); do \
+	    env $(FLAT_ENV) CORNER=$$corner MODE=$$mode CELL_LIBS="$$libs" \
+	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	      REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	      sta -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep "^flat_timing" $(FLAT_DIR)/$${corner}_$$mode.log || { tail -5 $(FLAT_DIR)/$${corner}_$$mode.log; status=1; }; \
+	  done; \
+	done; exit $$status
+
 # ALL CHECKS
 checks-$(DESIGN): scan-shift-$(DESIGN) xprop-$(DESIGN) cell-shares-$(DESIGN) utilization-$(DESIGN)
-checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP)
-test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets
+checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP) \
+  scan-map-$(TOP) flat-timing-$(TOP)
+test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets test-scan-map
 
 .PHONY: cell-models scan-shift-$(DESIGN) scan-shift-$(TOP) test-scan-shift xprop-$(DESIGN) xprop-$(TOP) \
   xprop-netlist-$(TOP) test-xprop \
   cell-shares-$(DESIGN) cell-shares-$(TOP) test-cell-shares utilization-$(DESIGN) channels-$(TOP) \
-  test-floorplan-targets checks-$(DESIGN) checks-$(TOP) test-checks
+  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) checks-$(DESIGN) checks-$(TOP) \
+  test-checks

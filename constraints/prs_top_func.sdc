@@ -19,6 +19,9 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_mode]
   # Functional operation holds the shift enable low.
   set_case_analysis 0 [get_ports scan_en]
+  # With scan_en at 0 no flop takes its scan input. Shift and capture time
+  # these ports on their group's scan clock.
+  set_false_path -from [get_ports {scan_in[*]}]
 }
 
 # OCV
@@ -65,7 +68,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 # 2.0 ns scan budget leaves. The synchronizers take an edge at any phase, so
 # no hold check applies.
 set_max_delay 2900 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [get_clocks {clk cfg_clk}]
 
 # CONTROL TO CORE CROSSINGS
 # cfg_clk and clk are asynchronous. Every path between them ends on a two-flop

@@ -62,6 +62,10 @@ def trace_chains(netlist, scan_in, scan_out, blocks):
             if current in seen:
                 continue
             seen.add(current)
+            # A chain may end on a cell that drives its scan output directly.
+            if current.startswith(scan_out + "["):
+                stops.append((current, None, parity))
+                continue
             for name, pin in loads.get(current, []):
                 if name == "assign":
                     if pin.startswith(scan_out + "["):

@@ -1,4 +1,6 @@
-include = "signoff/prs_top.limits.toml"
+# The supply feed points stand under the bumps of the current die, so they
+# are read from the layout flow's own list (make power_sources-prs_top).
+include = ["signoff/prs_top.limits.toml", "build/prs_top/power_sources/power_sources.toml"]
 design = "design.json"
 
 # The four scan clocks come from the test controller at fixed phases.

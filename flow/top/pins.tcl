@@ -65,8 +65,17 @@ foreach x [[$block findTrackGrid $m7] getGridX] {
   }
 }
 
+# The partitions block M6 up to the die edge. A south pin on a track that is
+# blocked further up made the router jog to the next M7 track over them,
+# which left a V6 cut and an M6 short in their obstruction. Each pin is
+# therefore first placed across the lower partitions, which moves it off
+# such a track, and then shortened where it landed, so that placement still
+# sees it at the edge.
+set south_pin_width [ord::dbu_to_microns [$m7 getWidth]]
+set south_pin_reach [expr {[ord::dbu_to_microns $spine_bottom] + $macro_halo}]
+
 proc place_south_pins {names left right} {
-  global free_tracks
+  global free_tracks south_pin_width south_pin_reach
   set tracks {}
   foreach x $free_tracks {
     if {$x >= [ord::microns_to_dbu $left] && $x <= [ord::microns_to_dbu $right]} {
@@ -81,6 +90,11 @@ proc place_south_pins {names left right} {
   set index 0
   foreach name $names {
     set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    place_pin -pin_name $name -layer $::south_pin_layer -location [list [ord::dbu_to_microns $x] 0] \
+      -pin_size [list $south_pin_width $south_pin_reach] -force_to_die_boundary
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     place_pin -pin_name $name -layer $::south_pin_layer -location [list [ord::dbu_to_microns $x] 0] \
       -force_to_die_boundary
     incr index
