@@ -109,7 +109,8 @@ $(TOP_B)/final/$(TOP).gds: $(TOP_B)/finish/done.sha $(TOP_ENGINE_GDS) scripts/st
 	  $(foreach gds,$(GDS_CELLS) $(TOP_ENGINE_GDS),--gds $(gds)) --allow-empty '$(GDS_EMPTY)' \
 	  --out $@ > $(TOP_B)/final/gds.log 2>&1 || { tail -20 $(TOP_B)/final/gds.log; exit 1; }
 
-gds-$(TOP): $(TOP_B)/final/$(TOP).gds
+# Sign-off reads the supply feed points beside the GDS.
+gds-$(TOP): $(TOP_B)/final/$(TOP).gds $(TOP_B)/power_sources/done.sha
 
 $(TOP_B)/final/$(TOP).png: $(TOP_B)/finish/done.sha flow/top/picture.tcl
 	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS=$(abspath $(TOP_ENGINE_LEF)) \
