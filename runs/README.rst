@@ -87,6 +87,17 @@ short of tracks. The record of each run is the file named in the first column.
      - 28
      - 38,670 (partitions aside)
      - 6,022 cells
+   * - `top-fixes`_
+     - prs_top
+     - 4ff0cd9
+     - GDS
+     - 0 (setup slack +16 in func)
+     - 0
+     - -73 in shift and capture
+     - not recorded
+     - 1,948
+     - not recorded
+     - not recorded
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -106,3 +117,4 @@ short of tracks. The record of each run is the file named in the first column.
 .. _bench-first-run: bench-first-run.rst
 .. _engine-signoff: engine-signoff.rst
 .. _top-routed: top-routed.rst
+.. _top-fixes: top-fixes.rst
