@@ -67,7 +67,7 @@ run marked planned has not run yet.
        under 30 ps.
      - sign-off clocks check in func (port skew), a script of our own for
        the group insertion spread and the adjacent-edge spacing at SS and
-       FF, and the hold-buffer share script. Planned: the top's clock tree is not built yet.
+       FF, and the hold-buffer share script. On the routed top the group spread is 24 ps at SS and 13 ps at FF, and the port registers lie 17.8 ps from the mean at SS (runs, Top routed, first pass). The hold-buffer share is 6.6%.
    * - 5
      - ``scan_en`` was held constant in every mode, so its change was never
        timed. On the last shift period group 3 shifts at 3.75 ns, and at
@@ -80,7 +80,7 @@ run marked planned has not run yet.
        states it.
      - sign-off slack check in capture, on ``scan_en``, and the scan shift
        simulation through every chain across shift, capture and shift
-       again on the netlist. The partition's capture timing passes; the top's and the gate-level shift simulation are planned.
+       again on the netlist. The partition's capture timing passes. The gate-level shift, capture, shift simulation passes through all 240 chains. The top's capture timing still misses hold on the control port's inputs (signoff/pending).
    * - 6
      - SRAM power is counted twice. The kit's ``fakeram_256x64`` Liberty
        gives 1.345 pJ an edge and 129 uW of leakage, 2.99 mW at 1.0625 GHz,
@@ -137,7 +137,7 @@ run marked planned has not run yet.
      - The two engines of a column share one result link, which brings the
        cut to about 680 wires, and the spine is 48 um, derived from that cut.
      - global route of prs_top, with its congestion map and overflow in the
-       run record. Planned: the placed top still shows 3,862 overflowed gcell edges (runs, Top placed on the partition's views).
+       run record. The placed top showed 3,862 overflowed gcell edges at the strips' mouths, cured by fences and a 40 um east strip (runs, Top routed, first pass); the router still leaves a hotspot in the east strip (signoff/pending).
    * - 12
      - The locked cell counts (44,000 and 30,000) are twice the estimates, so
        a 66,000-cell partition would pass the size check.
