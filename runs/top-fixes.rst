@@ -57,3 +57,10 @@ flops, and the flow times them against ``cfg_clk`` only, so their hold on
 minimum delays against ``scan_clk1`` in the flow's constraints, as was done
 for ``rst_n``. Flat timing across both levels (``make flat-timing-prs_top``)
 shows the same hold misses and nothing inside the partitions.
+
+One further build gave the top's functional inputs and ``cfg_rst_n``
+minimum delays on their group's scan clock in the flow's constraints. The
+router still left 1,869 violations in the same corner, and the flow's own
+figures moved the wrong way (slow setup -10.6 ps, fast hold -6.0 ps, against
++16.4 and +6.9), so the change was not kept. Sign-off was not run on that
+build.
