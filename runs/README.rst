@@ -98,6 +98,17 @@ short of tracks. The record of each run is the file named in the first column.
      - 1,948
      - not recorded
      - not recorded
+   * - `top-fixes`_ (extra minimum delays, not kept)
+     - prs_top
+     - working copy on bed93ee's parent, reverted
+     - GDS
+     - -10.6 (flow's own figure)
+     - -40
+     - -6.0 at FF (flow's own figure)
+     - not recorded
+     - 1,869
+     - 39,027 (partitions aside)
+     - 6,103 cells
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
