@@ -3,6 +3,7 @@ TOP := prs_top
 TOP_B := $(BUILD)/$(TOP)
 TOP_SETTINGS ?= flow/top/settings.tcl
 TOP_SDC ?= constraints/$(TOP).sdc
+TOP_MODE_SDC := $(foreach mode,func shift capture,constraints/$(TOP)_$(mode).sdc)
 TOP_RTL_FILES ?= $(filter-out rtl/prs_engine%.v rtl/prs_ram_%.v rtl/prs_regfile_%.v,$(wildcard rtl/*.v))
 
 # The partition is a macro here, read as the abstract and timing view that
@@ -21,7 +22,7 @@ TOP_ENV = DESIGN=$(TOP) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
   DONT_USE='$(SYNTH_DONT_USE)' FAST_LIBS='$(FAST_LIBS)' MACRO_FAST_LIBS=$(abspath $(TOP_ENGINE_FAST_LIB))
 
 TOP_STAMP = $(TOOL_VERSIONS) $(TOP) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
-  tools/top.mk scripts/stamp.sh $(TOP_SDC) $(TOP_ENGINE_SLOW_LIB)
+  tools/top.mk scripts/stamp.sh $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_ENGINE_SLOW_LIB)
 
 # SYNTHESIS
 $(TOP_B)/synth/inputs.sha: FORCE
@@ -63,7 +64,7 @@ top_scan_swap_SCRIPT := flow/scan_swap.tcl
 top_SCRIPT = $(or $(top_$(1)_SCRIPT),flow/top/$(1).tcl)
 
 # The stages from the clock tree on time both corners, each with the
-# partition's view of that corner.
+# partition's view of that corner, in every mode.
 TOP_CORNER_INPUTS := flow/top/corners.tcl $(FAST_LIBS) $(TOP_ENGINE_FAST_LIB)
 top_cts_INPUTS := $(TOP_CORNER_INPUTS)
 top_route_INPUTS := $(TOP_CORNER_INPUTS)
