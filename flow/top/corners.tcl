@@ -10,7 +10,28 @@ proc load_top_corners {stage} {
     }
   }
   read_db $::env(BUILD_DIR)/$stage/$stage.odb
+  set_mode func
   load_timing
+}
+
+# TEST MODES
+# Once the clock tree stands, shift and capture are also timed, each with
+# sign-off's own constraints and at both corners, so that repair sees their
+# hold checks too. The flow's functional constraints time the scan clocks
+# only for the tree, and a port delay on a scan clock there, given with
+# -add_delay beside the functional one, loses the clock latency in the
+# router's timer and asks for 300 ps of hold cells on scan_en and rst_n.
+set test_modes {shift capture}
+
+proc load_test_modes {} {
+  foreach mode $::test_modes {
+    read_sdc -mode $mode [file join [file dirname $::env(SDC)] $::env(DESIGN)_$mode.sdc]
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
 }
 
 # CLOCK GROUPS
@@ -93,13 +114,12 @@ proc clock_sinks_below {net} {
 }
 
 # REPORT
-# Slack at both corners, cell count and area without the partitions, taps
+# Slack in every scene, cell count and area without the partitions, taps
 # and fill, and the hold buffers' share of that area.
 proc report_top_corners {stage} {
   set out [open $::report_dir/$stage.corners w]
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    puts $out [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $stage $corner \
+  foreach scene [sta::scenes] {
+    puts $out [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $stage [$scene name] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \

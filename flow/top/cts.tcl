@@ -5,6 +5,18 @@ load_top_corners fences
 
 set block [ord::get_db_block]
 
+# STRIP FENCES
+# The fences have held the strip units in place through placement. Left in
+# place, they would keep every new cell out of the strips, since port
+# buffers, clock buffers and repair cells join no fence. The legalizer then
+# stacked these along the fences' edges, where the router left most of its
+# violations. The fences are taken off before the first new cell.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 proc add_buffer {name master_name x y input_net loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -290,6 +302,7 @@ report_top_corners cts_built
 # constraints are read again before the repair.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+load_test_modes
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options

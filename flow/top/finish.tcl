@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_top_corners route
 set_propagated_clock [all_clocks]
+load_test_modes
 
 # FILL
 # Every row is filled, since the layout deck checks the wells and implants

@@ -27,12 +27,12 @@ foreach inst [$block getInsts] {
   }
 }
 set middle [expr {($spine_bottom + $spine_top) / 2}]
-set half [expr {[ord::microns_to_dbu $strip_fence_height] / 2}]
-set bottom [expr {max([$die yMin], $middle - $half)}]
-set top [expr {min([$die yMax], $middle + $half)}]
-foreach {strip unit left right} [list \
-    west $west_unit [$die xMin] $west_right \
-    east $east_unit $east_left [$die xMax]] {
+foreach {strip unit left right height} [list \
+    west $west_unit [$die xMin] $west_right $west_fence_height \
+    east $east_unit $east_left [$die xMax] $east_fence_height] {
+  set half [expr {[ord::microns_to_dbu $height] / 2}]
+  set bottom [expr {max([$die yMin], $middle - $half)}]
+  set top [expr {min([$die yMax], $middle + $half)}]
   set region [odb::dbRegion_create $block ${strip}_strip]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_top_corners cts
 set_propagated_clock [all_clocks]
+load_test_modes
 set_wire_rc -clock -layer $clock_wire_layer
 
 # GLOBAL ROUTE

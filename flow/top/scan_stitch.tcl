@@ -67,14 +67,48 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# Each group's flops are cut into vertical strips by count, one a chain,
-# and each chain snakes up its strip and back down, so that both ends lie
-# near the spine's south side, under which the column's scan pins stand.
+# A chain link between flops behind different clock gates carries the skew
+# between the gates' trees, and hold repair then put about 1,700 buffers on
+# the links. The flops behind one gate therefore stay together in a chain.
+# A group's flops are ordered by gate, the gates by their x centre, and cut
+# into chains by count. Each chain then snakes up and back down by gate, so
+# that both ends lie near the spine's south side, under which the column's
+# scan pins stand. A flop on an ungated clock counts as a gate of its own.
 proc by_x {a b} {
   expr {[centre $a x] - [centre $b x]}
 }
 proc by_y {a b} {
   expr {[centre $a y] - [centre $b y]}
+}
+
+proc gate_key {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$inst getName]
+}
+
+# {key {flops}} in the order given, and the x and y centre of each key's flops
+proc gate_units {flops} {
+  set units [dict create]
+  foreach inst $flops {
+    dict lappend units [gate_key $inst] $inst
+  }
+  set result {}
+  dict for {key members} $units {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      set x [expr {$x + [centre $inst x]}]
+      set y [expr {$y + [centre $inst y]}]
+    }
+    set n [llength $members]
+    lappend result [list [expr {$x / $n}] [expr {$y / $n}] $members]
+  }
+  return $result
 }
 
 # The engines' chains take the low port bits, as many a partition as its
@@ -103,7 +137,10 @@ for {set group 0} {$group < 4} {incr group} {
   if {![info exists group_flops($group)]} {
     error "scan_stitch: group $group has no flops"
   }
-  set flops [lsort -command by_x $group_flops($group)]
+  set flops {}
+  foreach unit [lsort -real -index 0 [gate_units $group_flops($group)]] {
+    lappend flops {*}[lindex $unit 2]
+  }
   set count [llength $flops]
   if {$count > $scan_chains_per_group * $scan_max_length} {
     error "scan_stitch: group $group has $count flops, over $scan_chains_per_group chains of $scan_max_length"
@@ -111,11 +148,15 @@ for {set group 0} {$group < 4} {incr group} {
   for {set chain 0} {$chain < $scan_chains_per_group} {incr chain} {
     set first [expr {$chain * $count / $scan_chains_per_group}]
     set last [expr {($chain + 1) * $count / $scan_chains_per_group - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -decreasing -command by_y [lrange $strip $half end]]]
+    set units [lsort -real -index 0 [gate_units [lrange $flops $first $last]]]
+    set half [expr {[llength $units] / 2}]
+    set order {}
+    foreach unit [lsort -real -index 1 [lrange $units 0 [expr {$half - 1}]]] {
+      lappend order {*}[lsort -command by_y [lindex $unit 2]]
+    }
+    foreach unit [lsort -real -decreasing -index 1 [lrange $units $half end]] {
+      lappend order {*}[lsort -decreasing -command by_y [lindex $unit 2]]
+    }
 
     # A chain that ended on a synchronizer's first stage would carry its
     # unsettled output to a port, so such a flop moves up the chain.

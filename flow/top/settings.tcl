@@ -17,7 +17,8 @@ set west_unit u_ingress
 # 40 um the placed design is 230 edges short.
 set east_strip 40.0
 set east_unit u_egress
-set strip_fence_height 100.0                    ;# each fence, centred on the spine
+set west_fence_height 100.0                     ;# centred on the spine
+set east_fence_height 100.0
 set channel_max 10.0                            ;# between partitions of a row
 set spine_height 48.0                           ;# from the busiest cut, columns 2 to 3
 set macro_halo 1.08                             ;# rows kept off each partition edge
