@@ -242,11 +242,41 @@ macro-libs: $(MACRO_POWERLESS_LIBS)
 
 .PHONY: macro-libs
 
+# SIGN-OFF
+# Both levels are built to GDS with their hand-off views, the partition is
+# signed off first, since the top's run reads that run's result, then the
+# top, and then the project's own checks. Every step runs even when an
+# earlier one fails, so that one pass lists every miss; the summary names
+# each step and its log.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEPS := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
+  signoff-prs_engine signoff-$(TOP) checks-prs_engine checks-$(TOP) test-checks
+
+signoff-prs_engine: gds-prs_engine views-prs_engine macro-libs
+	signoff run signoff/prs_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine
+
+signoff-$(TOP): gds-$(TOP) macro-libs
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	    echo "signoff: $$step pass"; \
+	  else \
+	    echo "signoff: $$step FAIL, see $(SIGNOFF_DIR)/$$step.log"; status=1; \
+	  fi; \
+	done; \
+	grep -H "SIGNOFF" $(SIGNOFF_DIR)/signoff-prs_engine.log $(SIGNOFF_DIR)/signoff-$(TOP).log; \
+	exit $$status
+
+.PHONY: signoff signoff-prs_engine signoff-$(TOP)
+
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the design checks of both levels; the partition
 # through global placement with its checks and equivalence; constraints and
 # taps of both levels before routing; the project's own checks.
-SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/ci
 
 ci-lock:
