@@ -84,7 +84,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -95,6 +95,7 @@
       "+test=table",
       "+test=registers",
       "+test=capture",
+      "+test=shift",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -60,6 +60,7 @@
       "+test=table",
       "+test=registers",
       "+test=capture",
+      "+test=shift",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
@@ -67,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 12,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
