@@ -19,9 +19,12 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_mode]
   # Functional operation holds the shift enable low.
   set_case_analysis 0 [get_ports scan_en]
-  # With scan_en at 0 no flop takes its scan input. Shift and capture time
-  # these ports on their group's scan clock.
-  set_false_path -from [get_ports {scan_in[*]}]
+  # With scan_en at 0 no flop takes its scan input, and shift and capture
+  # time these ports on their group's scan clock. Here they keep only a bound,
+  # as any input that no functional clock times must: the shift period less
+  # the 2.0 ns scan budget.
+  set_max_delay 3000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 # OCV

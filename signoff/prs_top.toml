@@ -59,6 +59,22 @@ model = ["sim/fakeregfile_64x64.v"]
 lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 # CROSSINGS
+# In functional mode the chain ports carry no data, so their crossings come
+# first, ahead of the control port's own.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 no flop takes its scan input, so the chain inputs carry no data in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl.u_port.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain's last flop drives its scan_out port, which the test controller reads only in shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
@@ -82,17 +98,23 @@ scheme = "qualified"
 from = ["u_ctrl.u_port.request_op", "u_ctrl.u_port.request_counter", "u_ctrl.u_port.request_bucket", "u_ctrl.u_port.request_word", "u_ctrl.u_core.read_data"]
 reason = "request fields are held while the request level is high and read data while the done level is high, and each is taken only after its level has passed the synchronizer"
 
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored (Interface, Ports)"
+
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow, after synthesis"
 
 # POWER
+# The SRAMs sit inside the partitions, so each partition counts with its own
+# run's power, which carries their figures.
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_64x64 = 2.0

@@ -101,12 +101,18 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     add_buffer port_buffer_$count $port_buffer $x $y $net [input_loads $net]
   } else {
-    set port_net [odb::dbNet_create $block port_buffer_${count}_net]
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port keeps its own net, which the buffer drives, and the cells
+    # move to a new one. A net that kept the port's name without the port
+    # was read as the port's own by sign-off's export, as a loop with two
+    # drivers.
+    set inner_net [odb::dbNet_create $block port_buffer_${count}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
