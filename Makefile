@@ -222,6 +222,18 @@ include tools/top.mk
 # The top reads the partition's abstract and timing views.
 $(TOP_B)/synth/inputs.sha: $(BUILD)/prs_engine/views/done.sha
 
+# The README's small picture of the routed top, at 0.6 um a pixel.
+doc/images/$(TOP).png: $(TOP_B)/finish/done.sha flow/top/picture.tcl
+	@mkdir -p $(@D)
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS=$(abspath $(TOP_ENGINE_LEF)) RESOLUTION=0.6 \
+	  IN_DEF=$(abspath $(TOP_B))/final/$(TOP).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_B)/final/readme_image.log 2>&1 \
+	  || { tail -20 $(TOP_B)/final/readme_image.log; exit 1; }
+
+readme-image-$(TOP): doc/images/$(TOP).png
+
+.PHONY: readme-image-$(TOP)
+
 # TESTBENCH
 include tb/bench.mk
 
@@ -251,13 +263,21 @@ macro-libs: $(MACRO_POWERLESS_LIBS)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
-  signoff-prs_engine signoff-$(TOP) checks-prs_engine checks-$(TOP) test-checks
+  signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift \
+  checks-prs_engine checks-$(TOP) test-checks
 
 signoff-prs_engine: gds-prs_engine views-prs_engine macro-libs
 	signoff run signoff/prs_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine
 
 signoff-$(TOP): gds-$(TOP) macro-libs
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
+
+# The shift variants differ from the main runs only in their power workload.
+signoff-prs_engine_shift: gds-prs_engine views-prs_engine macro-libs
+	signoff run signoff/prs_engine_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_shift
+
+signoff-$(TOP)_shift: gds-$(TOP) macro-libs
+	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_shift
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -268,10 +288,10 @@ signoff:
 	    echo "signoff: $$step FAIL, see $(SIGNOFF_DIR)/$$step.log"; status=1; \
 	  fi; \
 	done; \
-	grep -H "SIGNOFF" $(SIGNOFF_DIR)/signoff-prs_engine.log $(SIGNOFF_DIR)/signoff-$(TOP).log; \
+	grep -H "^SIGNOFF" $(SIGNOFF_DIR)/signoff-*.log; \
 	exit $$status
 
-.PHONY: signoff signoff-prs_engine signoff-$(TOP)
+.PHONY: signoff signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift
 
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the design checks of both levels; the partition
