@@ -259,7 +259,8 @@ macro-libs: $(MACRO_POWERLESS_LIBS)
 # signed off first, since the top's run reads that run's result, then the
 # top, and then the project's own checks. Every step runs even when an
 # earlier one fails, so that one pass lists every miss; the summary names
-# each step and its log.
+# each step and its log. The level runs update runs/signoff.csv, which is
+# committed with the run's record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
@@ -267,10 +268,10 @@ SIGNOFF_STEPS := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) ima
   checks-prs_engine checks-$(TOP) test-checks
 
 signoff-prs_engine: gds-prs_engine views-prs_engine macro-libs
-	signoff run signoff/prs_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine
+	signoff run signoff/prs_engine.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine
 
 signoff-$(TOP): gds-$(TOP) macro-libs
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
 
 # The shift variants differ from the main runs only in their power workload.
 signoff-prs_engine_shift: gds-prs_engine views-prs_engine macro-libs
