@@ -67,7 +67,11 @@ run marked planned has not run yet.
        under 30 ps.
      - sign-off clocks check in func (port skew), a script of our own for
        the group insertion spread and the adjacent-edge spacing at SS and
-       FF, and the hold-buffer share script. On the routed top the group spread is 24 ps at SS and 13 ps at FF, and the port registers lie 17.8 ps from the mean at SS (runs, Top routed, first pass). The hold-buffer share is 6.6%.
+       FF, and the hold-buffer share script. On the routed top of commit
+       aca993c the spread between groups is 18 ps at SS and 11 ps at FF in
+       func (36 and 15 ps in test), adjacent shift edges lie 1.18 ns apart
+       at SS and 1.21 ns at FF, and hold buffers are 3.5% of the top's cell
+       area (runs, Top sign-off). Passes.
    * - 5
      - ``scan_en`` was held constant in every mode, so its change was never
        timed. On the last shift period group 3 shifts at 3.75 ns, and at
@@ -80,7 +84,11 @@ run marked planned has not run yet.
        states it.
      - sign-off slack check in capture, on ``scan_en``, and the scan shift
        simulation through every chain across shift, capture and shift
-       again on the netlist. The partition's capture timing passes. The gate-level shift, capture, shift simulation passes through all 240 chains. The top's capture timing still misses hold on the control port's inputs (signoff/pending).
+       again on the netlist. The partition's capture timing passes. The
+       gate-level shift, capture, shift simulation passes through all 240
+       chains. The top's shift and capture timing passes once the flow
+       times both modes (runs, Top: test modes in the flow, fences off
+       before the tree, gated scan order).
    * - 6
      - SRAM power is counted twice. The kit's ``fakeram_256x64`` Liberty
        gives 1.345 pJ an edge and 129 uW of leakage, 2.99 mW at 1.0625 GHz,
@@ -91,7 +99,11 @@ run marked planned has not run yet.
        power groups, and macro power comes only from the per-instance
        figures.
      - sign-off power check at both levels, with macro power of 4 x 3.0 +
-       4 x 2.0 mW per partition in func and 8 x 0.1 mW in shift. The partition reads 20.0 mW of macro power (runs, Partition routed, streamed and checked). The top and the shift workload are planned.
+       4 x 2.0 mW per partition in func and 8 x 0.1 mW in shift. The
+       partition reads 20.0 mW of macro power in func and 0.8 mW in shift
+       (its shift variant). The top counts each partition with its own
+       run's power: 203.2 mW of 220.3 mW in func, 31.0 mW of 40.3 mW in
+       shift (runs, Top sign-off). Passes.
    * - 7
      - An IR split of 1.0% to the partition and 1.4% to the top leaves the
        top short. The SRAMs alone draw 160 mW over about 0.15 mm2, and with
@@ -103,7 +115,10 @@ run marked planned has not run yet.
        all at the workload's power, which is 3% at 1.25 times that power.
      - sign-off ir check at both levels with the bumps as sources, on the
        functional and the shift workload. A first grid run on the placed top
-       sizes the M8 and M9 straps. The partition drops 0.46% (runs, Partition routed, streamed and checked). The top is planned.
+       sizes the M8 and M9 straps. The partition drops 0.56% in func and
+       0.115% in shift, against 0.6%. The top, fed at its 234 bump points a
+       rail, drops 0.71% in func and 0.344% in shift, against 1.8% (runs,
+       Top sign-off). Passes.
    * - 8
      - The plan offered a spare stage for the table-path fallback, but P0 to
        P5 fill all six cycles of a pass.
@@ -137,7 +152,12 @@ run marked planned has not run yet.
      - The two engines of a column share one result link, which brings the
        cut to about 680 wires, and the spine is 48 um, derived from that cut.
      - global route of prs_top, with its congestion map and overflow in the
-       run record. The placed top showed 3,862 overflowed gcell edges at the strips' mouths, cured by fences and a 40 um east strip (runs, Top routed, first pass); the router still leaves a hotspot in the east strip (signoff/pending).
+       run record. The placed top showed 3,862 overflowed gcell edges at
+       the strips' mouths, cured by fences and a 40 um east strip (runs, Top
+       routed, first pass). With the fences taken off before the clock tree
+       the global route overflows 12 tracks in all and the router leaves no
+       violation (runs, Top: test modes in the flow, fences off before the
+       tree, gated scan order). Passes.
    * - 12
      - The locked cell counts (44,000 and 30,000) are twice the estimates, so
        a 66,000-cell partition would pass the size check.

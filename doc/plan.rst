@@ -374,7 +374,13 @@ Scan
 Every flop is a scan flop on a chain, and no chain crosses a group. A chain
 lies inside one partition or inside one column of the top and is clocked by
 one tree, so the shift paths carry no intended skew and need no lockup latch.
-The ``cfg_clk`` flops form chains of their own among those of group 1. Every
+In group 1 the ``cfg_clk`` flops share chains with the column's ``clk``
+flops. In shift and capture both kinds take ``scan_clk[1]``, the control
+port's clock mux being matched to the group's insertion delay, and the links
+between them are timed there. In functional mode such a link is a crossing
+that ``scan_en`` at 0 keeps idle. Within a chain the flops behind one clock
+gate stay together, because a link between two gated trees carries the skew
+between them and needs hold cells. Every
 data input of the partition is registered before it reaches a macro or a clock
 gate, and in the top every clock-gate enable comes from a flop of its own
 group. Shift mode therefore has no path between groups.
@@ -639,6 +645,14 @@ egress, with about 3,800 flops, and at 24 um its mouth overflowed in global
 routing (3,862 gcell edges short) and detailed routing diverged (runs, Top
 placed on the partition's views). The west strip stays at 24 um. The
 channels between partitions in a row are 9.72 um, within the 10 um bar.
+
+The ingress and the egress are fenced into 100 um of their strips, centred
+on the spine, for placement only. A taller east fence needs more vertical
+tracks than the strip has. The fences come off before the clock tree,
+because port buffers, clock buffers and repair cells belong to no fence and
+would otherwise be kept out of the strips and stacked along the fences'
+edges (runs, Top: test modes in the flow, fences off before the tree, gated
+scan order).
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,8 @@ corner (SS, 0.63 V, 100 C) with 5% OCV derates and 28 ps of setup
 uncertainty; before the clock tree the clocks are ideal. Cell counts leave out
 taps, end caps and fill. Overflow is the global router's count of gcell edges
 short of tracks. The record of each run is the file named in the first column.
+The RTL freeze and the top outline that goes with it are recorded in
+`rtl-freeze`_.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,50 @@ short of tracks. The record of each run is the file named in the first column.
      - 1,869
      - 39,027 (partitions aside)
      - 6,103 cells
+   * - `top-congestion`_ (283e693 rebuilt)
+     - prs_top
+     - 283e693
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3,069 tracks, 23 edges
+     - 1,952
+     - not recorded
+     - not recorded
+   * - `top-congestion`_ (shift and capture as modes)
+     - prs_top
+     - working copy of aca993c without the fence change
+     - global route
+     - -72.1 (flow's own figure)
+     - -1,650
+     - -0.9 in shift at FF (flow's own figure)
+     - 1,918 tracks, 11 edges
+     - not routed
+     - 36,850 (partitions aside)
+     - 5,955 cells
+   * - `top-congestion`_ (fences off before the tree)
+     - prs_top
+     - aca993c
+     - GDS
+     - -5.5 (flow's own figure, ``scan_out``)
+     - -42
+     - +5.3 in shift and capture at FF (flow's own figure)
+     - 12 tracks, 9 edges
+     - 0
+     - 36,979 (partitions aside)
+     - 5,919 cells
+   * - `top-signoff`_
+     - prs_top
+     - fe68e21 (top of aca993c with the port-net fix)
+     - whole sign-off
+     - 0 (setup slack +3.0 in func)
+     - 0
+     - +6.3 in shift and capture at FF
+     - n/a
+     - 0 (sign-off routing and DRC)
+     - 36,979 (partitions aside)
+     - 5,919 cells
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -129,3 +175,6 @@ short of tracks. The record of each run is the file named in the first column.
 .. _engine-signoff: engine-signoff.rst
 .. _top-routed: top-routed.rst
 .. _top-fixes: top-fixes.rst
+.. _top-congestion: top-congestion.rst
+.. _top-signoff: top-signoff.rst
+.. _rtl-freeze: rtl-freeze.rst
