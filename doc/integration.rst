@@ -18,29 +18,36 @@ the repository.
    :widths: 24 38 38
 
    * - View
-     - ``prs_top``
-     - ``prs_engine``
+     - ``prs_top`` (``make gds-prs_top scan-map-prs_top``)
+     - ``prs_engine`` (``make gds-prs_engine views-prs_engine``)
    * - GDS
-     - Full layout with the eight partitions merged
-     - Full layout
+     - ``build/prs_top/final/prs_top.gds``, the eight partitions merged
+     - ``build/prs_engine/final/prs_engine.gds``
    * - LEF
-     - Outline, pins and routing blockages
-     - Outline, pins and routing blockages
+     - not built
+     - ``build/prs_engine/views/prs_engine.lef``: outline, pins and
+       routing blockages
    * - Liberty
-     - Timing model at SS and FF
-     - Timing abstract at SS and FF
+     - not built
+     - ``prs_engine_{slow,typical,fast}.lib`` beside the LEF, one corner a
+       session
    * - Netlist
-     - Final Verilog, partitions as instances
-     - Final Verilog
+     - ``build/prs_top/final/prs_top.v``, partitions as instances
+     - ``prs_engine.v`` beside the LEF
    * - SPEF
-     - Extracted parasitics at SS and FF
-     - Extracted parasitics at SS and FF
+     - not built by the flow; sign-off extracts its own
+     - ``prs_engine_{slow,typical,fast}.spef`` beside the LEF
    * - SDC
-     - One per mode (func, shift, capture)
-     - One per mode
+     - ``constraints/prs_top_{func,shift,capture}.sdc``
+     - ``constraints/prs_engine_{func,shift,capture}.sdc``
    * - Chain and stagger-group map
-     - Every chain of both levels
+     - ``build/prs_top/scan_map/scan_map.txt`` and ``scan_map.csv``: every
+       chain of both levels
      -
+
+The chip sees the block as a whole, so the top's own timing and abstract
+views are left for the chip's flow to write from the final database; sign-off
+times the top flat on its extracted parasitics.
 
 The chain and stagger-group map is for the chip's test controller. For every
 chain it gives the top port bits, the stagger group and scan clock, the
@@ -50,8 +57,8 @@ length and the flops in shift order. It also states the shift offsets and the
 Floorplan
 ---------
 
-The outline is a rectangle of 694.2 x 217.1 um (0.151 mm2) as the floorplan
-script derives it today. The figure is fixed when the RTL is frozen. The block uses every layer up to M9 over its whole outline.
+The outline is a rectangle of 694.2 x 217.1 um (0.151 mm2), fixed with the
+RTL freeze (runs, RTL freeze). The block uses every layer up to M9 over its whole outline.
 Signals route on M1 to M7 and power on M8 and M9, so chip routing must not
 cross the outline.
 
