@@ -202,14 +202,36 @@ flat-timing-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	  done; \
 	done; exit $$status
 
+# The bad pair of netlists must fail on setup and on hold: two flops in two
+# copies of a small partition, timed at a 20 ps clock with no port margin.
+FLAT_BAD := tests/cases/flat_timing_bad
+FLAT_BAD_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+test-flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@if env DESIGN=flat_top PARTITION=flat_partition TOP_NETLIST=$(FLAT_BAD)_top.v \
+	  PARTITION_NETLIST=$(FLAT_BAD)_partition.v TOP_SPEF=$(FLAT_BAD)_top.spef \
+	  PARTITION_SPEF=$(FLAT_BAD)_partition.spef MACRO_LIBS= CORNER=slow MODE=bad CELL_LIBS='$(FLAT_BAD_LIBS)' \
+	  SDC=$(FLAT_BAD).sdc REPORT=$(CHECK_DIR)/flat_timing_bad.rpt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1; then \
+	  echo "flat_timing passed a bad design"; exit 1; \
+	fi
+	@grep -q "flat_timing: FAIL slow bad setup slack" $(CHECK_DIR)/flat_timing_bad.log
+	@grep -q "flat_timing: FAIL slow bad hold slack" $(CHECK_DIR)/flat_timing_bad.log
+	@echo "flat_timing fails the bad design as it should"
+
+# The group skew test reads the partition's abstract and timing views.
+test-group-skew: $(BUILD)/prs_engine/views/done.sha
+
 # ALL CHECKS
 checks-$(DESIGN): scan-shift-$(DESIGN) xprop-$(DESIGN) cell-shares-$(DESIGN) utilization-$(DESIGN)
 checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP) \
   scan-map-$(TOP) flat-timing-$(TOP)
-test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets test-scan-map
+test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets test-scan-map \
+  test-flat-timing test-group-skew
 
 .PHONY: cell-models scan-shift-$(DESIGN) scan-shift-$(TOP) test-scan-shift xprop-$(DESIGN) xprop-$(TOP) \
   xprop-netlist-$(TOP) test-xprop \
   cell-shares-$(DESIGN) cell-shares-$(TOP) test-cell-shares utilization-$(DESIGN) channels-$(TOP) \
-  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) checks-$(DESIGN) checks-$(TOP) \
-  test-checks
+  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) test-flat-timing checks-$(DESIGN) \
+  checks-$(TOP) test-checks
