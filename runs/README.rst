@@ -155,6 +155,17 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 0 (sign-off routing and DRC)
      - 36,979 (partitions aside)
      - 5,919 cells
+   * - `top-signoff`_ (make signoff)
+     - both levels
+     - a5d20c7
+     - whole sign-off; PASS partition, OPEN top (crossings, tool)
+     - 0 (setup slack +3.0 top, +50.6 partition)
+     - 0
+     - +6.3 top, +8.4 partition
+     - n/a
+     - 0 at both levels
+     - 36,979 top (partitions aside), 12,521 partition
+     - 5,919 top cells, 2,391 partition cells
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb

@@ -82,3 +82,26 @@ Not run in these runs: the shift workload, which the shift variants cover
 (``signoff/prs_engine_shift.toml``, ``signoff/prs_top_shift.toml``):
 3.87 mW and 0.115% at the partition, 40.3 mW and 0.344% at the top, each
 from a ``--only power,ir`` run.
+
+Run of record
+-------------
+
+``make signoff`` then ran from a clean checkout of commit a5d20c7. It
+rebuilt both levels to the same DEF as above (equal SHA-256 at both levels)
+and gave::
+
+    SIGNOFF PASS prs_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN prs_top (not signed off): 28 passed; open: crossings; not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  crossings    2 of 3 items passed
+            error run: mode capture: no clock of the SDC reaches a register [open: tool: ...]
+
+Every figure of the top's run equals the second run's above: setup +3.0 ps
+and hold +6.3 ps, port registers 16.0 ps from the mean arrival, 220.3 mW and
+0.71% of static drop, lines 99.7% and branches 99.6%, mutants 93.3%, DRC
+clean on 308 of 1,540 windows. The partition reads setup +50.6 ps, hold
++8.4 ps, 25.4 mW and 0.56%, with 100% of lines and branches covered. Both
+levels' figures are in ``runs/signoff.csv``. The shift variants gave 3.87 mW
+and 0.115% at the partition and 40.3 mW and 0.344% at the top. The project's
+own checks passed at both levels, among them flat timing in every mode at SS
+and FF (worst setup +6.2 ps in func at SS, worst hold +4.9 ps in shift at
+FF), and each failed its bad input.
