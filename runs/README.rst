@@ -122,6 +122,28 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 1,952
      - not recorded
      - not recorded
+   * - `top-congestion`_ (gated chain order)
+     - prs_top
+     - working copy of 283e693 with the chain order of aca993c
+     - detailed route, stopped
+     - -186.2 (flow's own figure, after the global-route repair)
+     - -1,966
+     - not timed in shift
+     - 2,657 tracks, 22 edges
+     - 3,498 in round 7 when stopped
+     - 36,930 (partitions aside)
+     - 5,922 cells
+   * - `top-congestion`_ (160 um east fence, dropped)
+     - prs_top
+     - working copy of 283e693 with the chain order of aca993c
+     - fence stage, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,322 edges short at the fence stage, against 376
+     - not routed
+     - not recorded
+     - not recorded
    * - `top-congestion`_ (shift and capture as modes)
      - prs_top
      - working copy of aca993c without the fence change
@@ -144,7 +166,19 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 0
      - 36,979 (partitions aside)
      - 5,919 cells
-   * - `top-signoff`_
+   * - `top-signoff`_ (first whole run, stopped)
+     - prs_top
+     - aca993c
+     - whole sign-off; structure, equiv, rtl, gatesim and power failed on
+       268 loops through port nets
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - not reached
+     - 36,979 (partitions aside)
+     - 5,919 cells
+   * - `top-signoff`_ (second whole run)
      - prs_top
      - fe68e21 (top of aca993c with the port-net fix)
      - whole sign-off
@@ -155,6 +189,18 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 0 (sign-off routing and DRC)
      - 36,979 (partitions aside)
      - 5,919 cells
+   * - `top-signoff`_ (three runs of chosen checks)
+     - prs_top
+     - working copies of fe68e21's configuration
+     - power and ir; structure, equiv, rtl and crossings; constrained,
+       crossings, exceptions, sdc and slack
+     - 0 (setup slack +3.0)
+     - 0
+     - +6.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `top-signoff`_ (make signoff)
      - both levels
      - a5d20c7
