@@ -384,6 +384,30 @@ and have no effect.
 Counters are 32 bits, count up and wrap. A core reset clears the counters and
 their snapshots. Reads of the write-only registers return 0.
 
+Counters, snapshots and reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter read returns the snapshot and never the live counter, so traffic
+between two ``CNT_SNAP`` writes leaves every read unchanged. ``CNT_SNAP``
+copies all 24 counters in one core cycle, between the request and its
+acknowledge. An event counted in that cycle is not in the copy and appears in
+the next one, so no event is lost or counted twice and successive snapshots of
+one counter never decrease (until it wraps). ``CNT_HDR(e)`` counts a header
+when it is dispatched to engine e, a few cycles after its transfer at the
+port, so a snapshot taken under traffic holds every header accepted before
+the request was raised, except at most four still held in the ingress, and
+none accepted after the acknowledge. ``CNT_RES(e)`` and ``CNT_MISS(e)``
+count a result when it leaves the engine, before it reaches ``res_data``.
+With the core idle, the snapshot equals the headers accepted and the results
+delivered since the core reset.
+
+A core reset clears the counters and the snapshots in the same cycle, and the
+clear wins over a copy in that cycle. Every counter read after a core reset
+returns 0 until the next ``CNT_SNAP``, even when the last ``CNT_SNAP`` was
+acknowledged after ``rst_n`` fell. A ``CNT_SNAP`` that is pending when the
+reset comes is carried out after the clear walk, so its snapshot holds only
+the events since the walk ended.
+
 Requests
 ~~~~~~~~
 
@@ -407,10 +431,31 @@ Table writes against lookups
 Each engine holds a broadcast word in a one-word buffer and commits it in the
 first cycle in which its own lookup stage addresses another bank, or after 16
 cycles by taking one issue slot. Engines commit on different cycles. A lookup
-of the same bucket in an engine reads the old word before that engine's
-commit and the new word after it. Headers accepted while a table write is
-pending may therefore see either word, in any engine. Every header accepted
-after ``cfg_ack`` of the write sees the new word.
+and a commit never use one bank in the same cycle, because the commit waits
+while the lookup stage addresses that bank. No lookup of the same bucket can
+fall in the commit cycle. A lookup in any earlier cycle reads the old word,
+and one in any later cycle reads the new word. Both slots are written
+together, so no lookup sees one slot old and the other new.
+
+At the top this gives the following rules for a header and a table write of a
+bucket that the header looks up:
+
+- A header accepted after ``cfg_ack`` of the write sees the new word in
+  every pass.
+- A header in flight while the write is pending may see either word. Its
+  passes run in one engine, which commits the word once, so once a pass has
+  seen the new word every later pass of that header sees it too.
+- A label that moves from one slot to the other in a single write never
+  misses while the write is pending, since every lookup sees it in one of
+  the two whole words.
+
+Two table writes to one bucket are carried out in the order of their
+acknowledges. The second is not launched before the first has been
+acknowledged, and the top broadcasts it only after every engine has committed
+the first. A header accepted after the second acknowledge sees only the
+second word. A header in flight during both writes sees the words in the
+order written, and may skip the middle one, but never sees an older word
+after a newer one.
 
 Resets
 ------
@@ -436,6 +481,13 @@ Core reset alone (``rst_n``):
   acknowledged before the walk has ended. A table write that was under way
   when the core reset came is carried out again after the walk, so that the
   entry is in the table when it is acknowledged.
+- A counter read that is pending when the reset comes is carried out after
+  the walk and returns the cleared snapshot, 0. A read already completed in
+  the core can still be acknowledged with the old snapshot up to about three
+  ``cfg_clk`` cycles after ``rst_n`` falls.
+- Requests served in the control domain (``ID``, ``STATUS``, ``PARAM`` and
+  the staging registers) are served during the reset and the walk as at any
+  other time.
 - Control registers, including the staging registers, keep their values.
 - The reset clears the table, so every entry written before it is lost,
   whether or not its write was acknowledged. A table write that completed
@@ -453,6 +505,9 @@ Control reset alone (``cfg_rst_n``):
   both synchronizer stages, so an acknowledge from before the reset can never
   end a new request. A request raised in the first cycle after the reset is
   held pending and served after that.
+- A counter read that the core side has already taken is completed there
+  and its data is dropped. The first request after the reset is served on
+  its own, and returns its own data, never the data of the dropped read.
 - The core side, headers and results carry on undisturbed.
 
 Engine ports
@@ -549,11 +604,27 @@ must never allow one. ``crd_return`` pulses in the cycle after the result
 transfer, and the freed context can take a header two cycles after the
 transfer. ``tbl_ready`` rises 257 cycles after ``rst_n`` rises at the
 partition pin. ``tbl_done`` follows ``tbl_valid`` within 20 cycles, and within
-a few cycles when the lookups leave a bank free. A table word that arrives
+a few cycles when the lookups leave a bank free. It pulses in the cycle after
+the commit, and every lookup from that cycle on reads the new word. A held
+word may be committed or lost when a new ``tbl_valid`` arrives before its
+``tbl_done``, and the top never sends one then. A table word that arrives
 during the clear walk is held and committed when the walk ends; one that
 arrives in reset is lost, and the top sends it again after the walk.
 ``NUM_CONTEXTS`` comes from the project's parameter file, so the top and the
 partition always agree on it.
+
+The top keeps one credit count per engine, ``NUM_CONTEXTS`` after a core
+reset. A dispatch to the engine takes one credit, and a ``crd_return`` gives
+one back two cycles later, when it reaches the ingress. A return and a
+dispatch to the same engine in one cycle leave the count unchanged, so no
+credit is lost or gained and an engine never holds more than
+``NUM_CONTEXTS`` headers. An engine whose count is 0 is not chosen in the
+cycle in which its credit comes back, only in the next one. At the header
+port this cannot be seen cycle by cycle, because a skid buffer of two beats
+sits in front of the dispatch. What a testbench can check is that no header
+is lost and that the number of headers the top holds once a stall of
+``res_ready`` has filled every context and queue is the same in every such
+stall, however the results before it were released.
 
 Scan chains
 -----------
