@@ -218,6 +218,7 @@ eq-$(DESIGN): $(B)/$(EQ_STAGE)/done.sha
 
 .PHONY: eq-$(DESIGN)
 include tools/top.mk
+include tools/views.mk
 
 # The top reads the partition's abstract and timing views.
 $(TOP_B)/synth/inputs.sha: $(BUILD)/prs_engine/views/done.sha
@@ -233,6 +234,28 @@ doc/images/$(TOP).png: $(TOP_B)/finish/done.sha flow/top/picture.tcl
 readme-image-$(TOP): doc/images/$(TOP).png
 
 .PHONY: readme-image-$(TOP)
+
+# HAND-OFF
+# One folder a level with its layout, abstract, timing views, netlist,
+# parasitics and the constraints of each mode, and the scan map beside the
+# top's.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+
+define handoff_level
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(2)/$(1).lef $(2)/$(1).v $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+endef
+
+handoff: gds-prs_engine views-prs_engine gds-$(TOP) views-$(TOP) scan-map-$(TOP)
+	@$(call handoff_level,prs_engine,$(BUILD)/prs_engine/views)
+	@$(call handoff_level,$(TOP),$(TOP_B)/views)
+	@cp $(TOP_B)/scan_map/scan_map.csv $(TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
+	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
+
+.PHONY: handoff
 
 # TESTBENCH
 include tb/bench.mk

@@ -220,18 +220,68 @@ test-flat-timing:
 	@grep -q "flat_timing: FAIL slow bad hold slack" $(CHECK_DIR)/flat_timing_bad.log
 	@echo "flat_timing fails the bad design as it should"
 
+# LIBERTY PORT TIMING
+# Each corner of the top's timing view is timed at its ports against the
+# top's last whole sign-off run in functional mode, with the same port
+# delays, loads and driving cells.
+LIBERTY_CHECK := python3 scripts/check_liberty_ports.py
+LIBERTY_SIGNOFF := $(BUILD)/signoff/$(TOP)
+liberty_driver = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+check-liberty-$(TOP): $(TOP_B)/views/done.sha
+	@mkdir -p $(CHECK_DIR)/liberty
+	$(LIBERTY_CHECK) --report $(LIBERTY_SIGNOFF)/report.json \
+	  $(foreach pair,slow:SS typical:TT fast:FF,--corner $(word 2,$(subst :, ,$(pair))) \
+	  $(TOP_B)/views/$(TOP)_$(word 1,$(subst :, ,$(pair))).lib $(LIBERTY_SIGNOFF)/timing/func/$(word 2,$(subst :, ,$(pair))) \
+	  $(call liberty_driver,$(word 2,$(subst :, ,$(pair))))) > $(CHECK_DIR)/liberty/$(TOP).log; \
+	  status=$$?; cat $(CHECK_DIR)/liberty/$(TOP).log; exit $$status
+
+# The bad view has the setup arc of res_ready 20 ps later than its layout
+# gives, and must fail on it.
+test-liberty-ports:
+	@mkdir -p $(CHECK_DIR)/liberty
+	@if $(LIBERTY_CHECK) --report tests/cases/liberty_ports_signoff/report.json --corner SS \
+	  tests/cases/liberty_ports_bad.lib tests/cases/liberty_ports_signoff $(call liberty_driver,SS) \
+	  > $(CHECK_DIR)/liberty/bad.log; then \
+	  echo "check_liberty_ports passed a bad view"; exit 1; \
+	fi
+	@grep -q "^SS   res_ input        setup .*-15.5  FAIL" $(CHECK_DIR)/liberty/bad.log
+	@echo "check_liberty_ports fails the bad view as it should"
+
+# CELL ORIGINS
+# The routed top's cells by origin, from the names that the layout scripts
+# and the repair commands give to the cells they add.
+CELL_ORIGINS := python3 scripts/cell_origins.py
+
+cells-$(TOP): $(TOP_B)/finish/done.sha
+	@mkdir -p $(CHECK_DIR)
+	@$(CELL_ORIGINS) --synth $(TOP_B)/synth/$(TOP).v --final $(TOP_B)/final/$(TOP).v --blocks prs_engine \
+	  > $(CHECK_DIR)/cells-$(TOP).log; status=$$?; cat $(CHECK_DIR)/cells-$(TOP).log; exit $$status
+
+# The bad netlist holds a cell that no step of the flow names so, and must
+# fail on it.
+test-cell-origins:
+	@mkdir -p $(CHECK_DIR)
+	@if $(CELL_ORIGINS) --synth tests/cases/cell_origins_synth.v --final tests/cases/cell_origins_bad.v \
+	  > $(CHECK_DIR)/cell_origins_bad.log; then \
+	  echo "cell_origins passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "1 cells of no known origin, such as stray_cell" $(CHECK_DIR)/cell_origins_bad.log
+	@echo "cell_origins fails the bad netlist as it should"
+
 # The group skew test reads the partition's abstract and timing views.
 test-group-skew: $(BUILD)/prs_engine/views/done.sha
 
 # ALL CHECKS
 checks-$(DESIGN): scan-shift-$(DESIGN) xprop-$(DESIGN) cell-shares-$(DESIGN) utilization-$(DESIGN)
 checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP) \
-  scan-map-$(TOP) flat-timing-$(TOP)
+  scan-map-$(TOP) flat-timing-$(TOP) check-liberty-$(TOP) cells-$(TOP)
 test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets test-scan-map \
-  test-flat-timing test-group-skew
+  test-flat-timing test-group-skew test-liberty-ports test-cell-origins
 
 .PHONY: cell-models scan-shift-$(DESIGN) scan-shift-$(TOP) test-scan-shift xprop-$(DESIGN) xprop-$(TOP) \
   xprop-netlist-$(TOP) test-xprop \
   cell-shares-$(DESIGN) cell-shares-$(TOP) test-cell-shares utilization-$(DESIGN) channels-$(TOP) \
-  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) test-flat-timing checks-$(DESIGN) \
+  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) test-flat-timing check-liberty-$(TOP) test-liberty-ports cells-$(TOP) test-cell-origins \
+  checks-$(DESIGN) \
   checks-$(TOP) test-checks
