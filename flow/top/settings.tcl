@@ -107,9 +107,16 @@ set mux_scan_pin B1                             ;# scan clock input
 set partition_clock_pin clk
 set partition_clock_slew 20.0                   ;# ps, at the partitions' clock pins
 set clock_wire_layer M5
-set trunk_buffer BUFx12_ASAP7_75t_L
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The strongest buffers and clusters of up to 32 registers within 50 um
+# keep the trees shallow. With BUFx12 at most and the builder's own
+# clusters, group 3's tree was 12 levels deep and every group came to about
+# 530 ps at SS, and the 5% derate on that insertion at both ends of a header
+# path left the header inputs 3 ps of setup slack.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 50}
+set clock_entry_rule {-width {M4:M7 *4} -spacing {M4:M7 *2}}
 set clock_max_skew 25                           ;# ps, port registers must sit within 47 ps of the mean
 # The builder's default puts a wide rule on every level of the tree here,
 # because the partitions cover most of the core. Only the roots get one, to
