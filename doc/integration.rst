@@ -49,18 +49,13 @@ The chip sees the block as a whole, so the top's own timing and abstract
 views are left for the chip's flow to write from the final database; sign-off
 times the top flat on its extracted parasitics.
 
-The chain and stagger-group map is for the chip's test controller. For every
-chain it gives the top port bits, the stagger group and scan clock, the
-length and the flops in shift order. It also states the shift offsets and the
-``scan_en`` rule of `Scan`_.
-
 Floorplan
 ---------
 
 The outline is a rectangle of 694.2 x 217.1 um (0.151 mm2), fixed with the
-RTL freeze (runs, RTL freeze). The block uses every layer up to M9 over its whole outline.
-Signals route on M1 to M7 and power on M8 and M9, so chip routing must not
-cross the outline.
+RTL freeze (runs, RTL freeze). The block uses every layer up to M9 over its
+whole outline. Signals route on M1 to M7 and power on M8 and M9, so chip
+routing must not cross the outline.
 
 .. list-table::
    :header-rows: 1
@@ -79,23 +74,26 @@ cross the outline.
      - 90
      - M4
    * - South
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, every ``cfg_``
-       port, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - 445
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the control port,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 573
      - M7
    * - North
      - none
      - 0
      -
 
-The header pins take a 120 um stretch of the west edge and the result pins an
-80 um stretch of the east edge, both centred on the spine between the rows. On
-the south edge ``clk`` sits at the middle, with the control port and the
-resets beside it. The 44 chain inputs, 44 chain outputs and the scan clock of
-stagger group g sit under column g, counted from the west. The header source
-should sit west of the block and the result sink east of it, because the
-header budget leaves little time on the chip side.
+On the routed top the header pins lie between 80.5 and 136.0 um up the west
+edge and the result pins between 93.2 and 118.1 um up the east edge, both
+about the middle of the spine (make signoff, a5d20c7). On the south edge
+``clk`` sits near the middle, at x = 338.8 um. The control port, ``cfg_clk``
+and ``cfg_rst_n`` lie just west of it, and ``rst_n``, ``scan_mode`` and
+``scan_en`` just east of it. The 60 chain inputs, 60 chain outputs and the
+scan clock of stagger group g sit under column g, counted from the west.
+
+The header source should sit west of the block and the result sink east of
+it, because the header budget leaves little time on the chip side (see
+`Open items`_).
 
 Clocks and modes
 ----------------
@@ -129,86 +127,210 @@ Clocks and modes
      - 1
      - changes as in `Scan`_
 
-``scan_mode`` is static within a mode and selects, for each stagger group, the
-functional clocks or that group's scan clock. Inside, one balanced trunk
-carries ``clk`` to the four groups, and the group insertion delays agree
-within 50 ps at SS and FF. The insertion delay from each clock pin is given in
-the Liberty model, and the chip's tree should balance ``clk`` at the pin
-against it.
+``scan_mode`` is static within a mode and selects, for each stagger group,
+the functional clocks or that group's scan clock. Inside the block one
+balanced trunk carries ``clk`` to the four group muxes.
+
+Sign-off takes a clock's insertion delay as the mean arrival, from the clock
+pin, at the registers on that clock's port paths. Every port budget (see
+`Port timing`_) counts from this mean. The timing runs of sign-off measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 14 14 30
+
+   * - Clock pin
+     - Mode
+     - SS (ns)
+     - FF (ns)
+     - Run
+   * - ``clk``
+     - func
+     - 0.595
+     - 0.339
+     - make signoff, a5d20c7
+   * - ``cfg_clk``
+     - func
+     - 0.294
+     - 0.157
+     - make signoff, a5d20c7
+   * - ``scan_clk[0]``
+     - shift and capture
+     - 0.677
+     - 0.377
+     - make signoff, a5d20c7
+   * - ``scan_clk[1]``
+     - shift and capture
+     - 0.686
+     - 0.374
+     - make signoff, a5d20c7
+   * - ``scan_clk[2]``
+     - shift and capture
+     - 0.655
+     - 0.361
+     - make signoff, a5d20c7
+   * - ``scan_clk[3]``
+     - shift and capture
+     - 0.654
+     - 0.367
+     - make signoff, a5d20c7
+
+No port register of ``clk`` is further than 16.0 ps from the mean, against a
+bound of 47 ps (make signoff, a5d20c7). Over all of the top's flops, the
+four groups' mean insertion delays of ``clk`` lie within 18.1 ps of each
+other at SS (518.4 to 536.5 ps) and 11.1 ps at FF (305.5 to 316.6 ps). In
+test the four scan clocks agree within 36.0 ps at SS and 14.7 ps at FF. The
+bound is 50 ps in both (group skew check, make signoff, a5d20c7).
+
+The chip's clock tree must treat the ``clk`` pin as a sink that already has
+the insertion delay above, so that the chip's flops at the header and result
+ports are clocked together with the block's port registers at SS and at FF.
+Any difference between the two, at either corner, is taken from the chip's
+side of the port budgets. ``cfg_clk`` can be balanced the same way, and its
+2.0 ns budgets leave more room. The top's Liberty model carries the same
+insertion delay on each clock pin.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
-synchronized inside in its own domain. Every flop has a synchronous reset, so
-``clk`` and ``cfg_clk`` must run while their reset is low, and a reset must
-stay low for at least one period of its clock. Either reset may be asserted
-alone at any time, and the Interface note (Resets) gives what each does. The
-resets need no order at power-up.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a
+two-flop synchronizer in its own domain, so the chip may assert and release
+either one at any time and from any clock, and the two need no order at
+power-up. The chip must keep three rules:
 
-While the block is in reset, and during the table clear walk that follows a
-core reset, ``hdr_ready`` and ``res_valid`` stay low and the control port
-acknowledges no request that needs the core. The upstream stage must simply
-wait for ``hdr_ready``.
+- ``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while
+  ``cfg_rst_n`` is low, because every flop is reset synchronously.
+- Each reset must stay low for at least one period of its own clock.
+- After a core reset the upstream stage waits for ``hdr_ready``, which stays
+  low until every engine has cleared its table. Control requests that need
+  the core are held until then and acknowledged afterwards.
 
-In test the synchronizers are bypassed, so both reset pins act directly as
-synchronous resets on the scan clocks and are timed with the 2.0 ns scan
-budget.
+What each reset does alone is given in the Interface note (Resets).
+
+While ``scan_mode`` is 1 both synchronizers are bypassed, and the pins act
+directly as synchronous resets on the scan clocks with the 2.0 ns scan
+budget. ``rst_n`` reaches flops of all four groups, so it must stay high
+while shifting and may be pulsed in capture only, where it is timed against
+all four scan clocks. ``cfg_rst_n`` is timed on ``scan_clk[1]``, the clock of
+the control port's group, and the test protocol holds it high while shifting
+as well.
 
 Scan
 ----
 
 The block has 240 chains (Interface, Scan chains) in four stagger groups of
 60. A group is one column of the floorplan and holds two partitions and the
-top's flops around them. Every chain lies within one group, holds at most 250
-flops and is clocked by its group's scan clock, and no group holds more than
-30% of the scan flops. The package and the tester supply limit how many flops
-may switch on one edge, so the groups shift on four clock phases:
+top's flops around them. Every chain lies within one group and is clocked by
+that group's scan clock. The package and the tester supply limit how many
+flops may switch on one edge, so the groups shift on four phases of the
+5.0 ns shift period:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 10 16 14 36 12 12
 
    * - Group
      - Scan clock
-     - Rising edge in the 5.0 ns shift period
+     - Rising edge
+     - Chains (flops each)
+     - Flops
+     - Share
    * - 0
      - ``scan_clk[0]``
      - 0 ns
+     - 40 partition (210 to 211), 20 top (107 to 108)
+     - 10,551
+     - 25.3%
    * - 1
      - ``scan_clk[1]``
      - 1.25 ns
+     - 40 partition (210 to 211), 20 top (63 to 64)
+     - 9,682
+     - 23.2%
    * - 2
      - ``scan_clk[2]``
      - 2.5 ns
+     - 40 partition (210 to 211), 20 top (44 to 45)
+     - 9,293
+     - 22.3%
    * - 3
      - ``scan_clk[3]``
      - 3.75 ns
+     - 40 partition (210 to 211), 20 top (188 to 189)
+     - 12,183
+     - 29.2%
 
-Adjacent group edges must stay at least 1.0 ns apart inside the block at both
-corners; on the routed top the closest pair is 1.10 ns apart at SS and 1.17
-ns at FF, measured by the group skew check. The test controller must drive the
-four phases from their own ports.
+The chain lengths and group sizes are those of the routed top (make
+signoff, a5d20c7). No chain exceeds 250 flops and no group holds more than
+30% of the 41,709 scan flops.
 
-``scan_en`` may change only inside a full period (5.0 ns) in which all four
-scan clocks stay low, and at most 2.0 ns after that period starts. A test
-pattern therefore runs as follows:
+Adjacent group edges must stay at least 1.0 ns apart inside the block at
+both corners. With the four phases ideal at the pins, the closest pair is
+1.18 ns apart at SS and 1.21 ns at FF (group skew check, make signoff,
+a5d20c7). Any skew between the four ``scan_clk`` pins, as the chip delivers
+them, comes off this spacing, so it must stay under 180 ps at SS and 210 ps
+at FF. The test
+controller drives the four phases from their own ports.
 
-1. Set ``scan_mode`` to 1 and ``scan_en`` to 1, then shift the pattern in on
-   the staggered phases. ``rst_n`` and ``cfg_rst_n`` stay high while
-   shifting: with the synchronizers bypassed they reach flops of every group,
-   which no single staggered clock can time.
-2. Hold all scan clocks low for one period and lower ``scan_en`` in it.
+``scan_en`` changes only while all four scan clocks are held low, with one
+whole period (5.0 ns) of quiet before and after the change. The change is
+launched at a period boundary and may reach the pin up to 2.0 ns later, the
+scan budget that sign-off times in capture against all four clocks. A test
+pattern runs as follows:
+
+1. Set ``scan_mode`` to 1 and ``scan_en`` to 1, hold ``rst_n`` and
+   ``cfg_rst_n`` high, and shift the pattern in on the staggered phases.
+2. Hold all scan clocks low for one period, lower ``scan_en``, and hold them
+   low for one more period.
 3. Pulse all four scan clocks together once to capture.
-4. Hold all scan clocks low for one period and raise ``scan_en`` in it.
+4. Hold all scan clocks low for one period, raise ``scan_en``, and hold them
+   low for one more period.
 5. Shift the result out, overlapped with the next pattern in.
+
+The scan shift simulation runs this sequence through every chain of the
+routed top and passes (make signoff, a5d20c7).
+
+``make scan-map-prs_top`` writes the chain and stagger-group map for the
+chip's test controller into ``build/prs_top/scan_map/``. It reads the routed
+netlist and DEF, the partition's netlist and the group skew logs of both
+corners. ``scan_map.txt`` has four sections:
+
+- PROTOCOL, the rules above.
+- GROUPS, one line per group with its clock port, offset, chains, flops,
+  share and the insertion delay in test at the slow and fast corners (mean,
+  then first to last flop), followed by the closest edges of adjacent groups
+  at each corner.
+- CHAINS, one line per chain with its port bit, ``scan_in`` and ``scan_out``
+  pins, group, level (``u_engine<e>`` or ``top column g``) and length.
+- FLOP ORDER, the flops of each chain from ``scan_in`` to ``scan_out``,
+  numbered from 0. A partition's flop is named ``instance/flop``.
+
+On the routed top (make signoff, a5d20c7) its GROUPS section reads::
+
+    GROUPS (shift period 5.00 ns, insertion delay in ns from the clock port, mean and first to last flop)
+    group  clock port   offset_ns  chains  flops  share_pct             slow_insertion             fast_insertion
+        0  scan_clk[0]       0.00      60  10551       25.3    0.623 (0.592-0.643)    0.355 (0.345-0.367)
+        1  scan_clk[1]       1.25      60   9682       23.2    0.635 (0.617-0.651)    0.355 (0.344-0.365)
+        2  scan_clk[2]       2.50      60   9293       22.3    0.603 (0.582-0.619)    0.341 (0.325-0.351)
+        3  scan_clk[3]       3.75      60  12183       29.2    0.599 (0.573-0.621)    0.346 (0.331-0.359)
+    Closest edges of adjacent groups at the slow corner: 1.180 ns
+    Closest edges of adjacent groups at the fast corner: 1.210 ns
+
+``scan_map.csv`` holds one row per scan flop, 41,709 rows, with the columns
+``scan_in``, ``scan_out``, ``group``, ``clock``, ``offset_ns``, ``level``,
+``length``, ``position`` and ``flop``::
+
+    scan_in,scan_out,group,clock,offset_ns,level,length,position,flop
+    scan_in[0],scan_out[0],0,scan_clk[0],0.00,u_engine0,211,0,u_engine0/hdr_data_q[69]$_DFF_P_
+    scan_in[0],scan_out[0],0,scan_clk[0],0.00,u_engine0,211,1,u_engine0/hdr_data_q[98]$_DFF_P_
 
 Port timing
 -----------
 
 Budgets are input and output delays outside the block, counted from the mean
-clock arrival at the port registers. They assume a ``BUFx2_ASAP7_75t_R``
-driving every input and a load of 4 fF on every output.
+clock arrival at the port registers (see `Clocks and modes`_). They assume a
+``BUFx2_ASAP7_75t_R`` driving every input and a load of 4 fF on every
+output.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +352,8 @@ driving every input and a load of 4 fF on every output.
      - 2.0 ns
      - Scan clock of the port's group (group 0 for ``hdr_``, 1 for
        ``cfg_``, 3 for ``res_``, the chain's group for ``scan_in`` and
-       ``scan_out``), all four for ``scan_en``
+       ``scan_out``), all four for ``scan_en``, and for ``rst_n`` in
+       capture
 
 Minimum input and output delays are 0. ``rst_n`` and ``cfg_rst_n`` are
 asynchronous in func.
@@ -240,24 +363,134 @@ Power
 
 The supply enters from bumps at a 50 um pitch over the whole outline. Each
 bump's neighbours along a row or a column are of the other rail, so the bumps
-of one rail are 100 um apart along a row. The array is centred on the outline,
-with as many whole pitches as fit. On the first outline estimate that is 13
-columns by 4 rows, at x = 47 + 50 i um and y = 33 + 50 j um from the lower
-left corner, with VDD where i + j is even, 26 bumps for each rail. The bump
-positions are handed off with the layout. The block's M7, M8 and M9 mesh lands
-on these bumps, and no other supply connection is needed.
+of one rail are 100 um apart along a row. The array is centred on the
+outline with as many whole pitches as fit:
 
-Static IR drop is held to 2.4% per rail inside the block, from the bumps down,
-at the power of its peak functional workload (seven-label stacks every cycle
-with table writes running), and on the shift workload. That is the 3% target
-at 1.25 times the peak load. The chip's supply network must therefore deliver
-the full supply at the bumps.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The SRAMs alone draw 160 mW in func and 6.4 mW in shift, estimates from
-abstract models. The block's total power comes from the power runs of the
-workload at both levels.
+   * - Item
+     - Value
+   * - Columns
+     - 13, since 694.2 um holds 12 whole pitches
+   * - Rows
+     - 4, since 217.1 um holds 3 whole pitches
+   * - Bump (i, j), from the lower-left corner
+     - x = 47.1 + 50 i um (i = 0 to 12), y = 33.5 + 50 j um (j = 0 to 3)
+   * - Rail
+     - VDD where i + j is even, VSS where it is odd
+   * - Bumps
+     - 26 VDD and 26 VSS
+   * - Landing
+     - each 16 um bump on the 3 x 3 crossings of its rail's M9 and M8
+       straps beneath it (6.25 um pitch), 234 feed points a rail
 
-.. note::
+The origin is (694.2 - 12 x 50) / 2 = 47.1 um and (217.1 - 3 x 50) / 2 =
+33.5 um. The layout flow writes the feed points from the top's power grid
+(``build/prs_top/power_sources/``), and sign-off's IR runs take them as
+ideal sources. The block's M7, M8 and M9 mesh lands on these bumps, and no
+other supply connection is needed.
 
-   To be set from the first power run: total power of the block in func and
-   in shift, per rail.
+The specification's 3% per rail at 1.25 times the peak functional load is
+2.4% at the load itself, because static drop is linear in current. The
+drops of the two levels add, and the 2.4% is split into 0.6% for the
+partition and 1.8% for the top, each measured from its own supply pins or
+bumps down. That leaves nothing
+for the chip, whose supply network must therefore deliver the full supply at
+the bumps.
+
+Sign-off measured power at the typical corner, on the peak functional
+workload (seven-label stacks every cycle with table writes running) and on
+the shift workload, and computed static drop at that corner's 0.70 V. VDD
+and VSS carry the same current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - func
+     - shift
+     - Run
+   * - Block power (estimate)
+     - 220.3 mW
+     - 40.3 mW
+     - make signoff, a5d20c7
+   * - of which the eight partitions (estimate)
+     - 203.2 mW
+     - 31.0 mW
+     - make signoff, a5d20c7
+   * - of which SRAMs, at the specification's figures
+     - 160 mW
+     - 6.4 mW
+     - specification
+   * - Current per rail at 0.70 V (estimate)
+     - 315 mA
+     - 57.5 mA
+     - make signoff, a5d20c7
+   * - Top static drop, VDD / VSS, limit 1.8% (estimate)
+     - 0.71% / 0.66%
+     - 0.34% / 0.26%
+     - make signoff, a5d20c7
+   * - Partition static drop, VDD / VSS, limit 0.6% (estimate)
+     - 0.50% / 0.56%
+     - 0.115% / 0.10%
+     - make signoff, a5d20c7
+   * - Sum of the two levels, VDD / VSS, limit 2.4% (estimate)
+     - 1.21% / 1.22%
+     - 0.46% / 0.37%
+     - make signoff, a5d20c7
+
+The current per rail is the block power over 0.70 V, about 12 mA a bump on
+average in func. The sums add each level's worst point, which need not lie
+under one another, so they bound the drop from the bump to a cell. Activity
+comes from simulation without cell delays, so glitch power is left out.
+
+Estimates
+---------
+
+The kit's SRAM models are abstract and typical only, and the SRAMs' power is
+the specification's figure per instance (3.0 mW for each 256x64 and 2.0 mW
+for each 64x64 in func, 0.1 mW each in shift). These figures rest on them
+and are estimates:
+
+- Every power, current and IR drop figure under `Power`_, at both levels
+  and in both modes.
+- The partition's timing through its SRAMs, which sign-off reads from the
+  typical view at SS, TT and FF with a 10% derate each way. The worst setup
+  slack of these paths in func at SS is +93.8 ps into a window register
+  file's read enable, and +113.1 ps from a table bank's read data (make
+  signoff, a5d20c7).
+
+The block's port timing passes through no SRAM, apart from ``scan_en``,
+which reaches the SRAM enables directly (Interface, Engine ports).
+
+Open items
+----------
+
+The block is not signed off. The last whole sign-off run (make signoff,
+a5d20c7) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top,
+with these points open or checked only in part:
+
+- **Crossings in capture.** The crossings check holds every ``scan_*``
+  input at 0 in every mode, the scan clocks too, so in capture no clock
+  reaches a register and the check ends in an error. It stands in the
+  pending list as a fault of the check. In its place, sign-off's timing of
+  capture times the four scan clocks together (setup +1,722.6 ps at SS, hold
+  +6.3 ps at FF), and the project's flat timing across both levels passes in
+  capture at SS and FF (make signoff, a5d20c7). The crossings check passes
+  in func.
+- **Header interface margin.** The worst setup path of the block is
+  ``hdr_handle[23]`` into its port register ``u_ingress.port_data[23]``,
+  +3.0 ps at SS in func, and flat timing gives +6.2 ps as its worst setup in
+  func at SS (make signoff, a5d20c7). The header source must keep to the
+  612 ps budget. About 3 ps more on the chip side, or a chip clock that
+  reaches the header source about 3 ps late against the 0.595 ns insertion
+  delay of ``clk`` at SS, makes the path fail.
+- **DRC on a sample.** The DRC deck ran on 308 of the die's 1,540 windows
+  and found nothing beyond the rules that stock blocks break too (make
+  signoff, a5d20c7). The other windows were not checked.
+- **LVS by tracing.** The kit has no LVS deck. Sign-off traced the GDS's
+  metal and vias to the cells' pins and extracted no device, and at the top
+  it traced the partitions to their pins without checking inside them.
