@@ -170,26 +170,6 @@ set control_net [$block findNet $control_clock_port]
 set control_x [ord::dbu_to_microns [[[$block findBTerm $control_clock_port] getBBox] xMin]]
 add_buffer control_clock_entry $trunk_buffer $control_x $spine_entry $control_net [input_loads $control_net]
 
-# ENTRY AND TRUNK WIRES
-# The clock pins lie on the south edge under the south row, so each clock
-# enters over 90 to 110 um of M7, and the trunk runs about 160 um to each
-# branch. At the default width the clk entry alone is about 1.4 kohm, which
-# slows the edge into the root buffer and makes the block's timing view,
-# built from an ideal ramp at the pin, differ from a real driver. These
-# nets get a wider rule.
-create_ndr -name clock_entry {*}$clock_entry_rule
-set entry_nets [list $core_clock_port $control_clock_port [$trunk_net getName]]
-for {set group 0} {$group < 4} {incr group} {
-  lappend entry_nets "$scan_clock_port\[$group\]"
-}
-foreach side {west east} {
-  lappend entry_nets [[[[$block findInst clock_trunk_$side] findITerm Y] getNet] getName]
-}
-foreach name $entry_nets {
-  assign_ndr -ndr clock_entry -net $name
-}
-puts "cts: [llength $entry_nets] entry and trunk nets on the wide rule"
-
 global_connect
 detailed_placement
 

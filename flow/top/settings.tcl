@@ -116,7 +116,6 @@ set trunk_buffer BUFx24_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 50}
-set clock_entry_rule {-width {M4:M7 *4} -spacing {M4:M7 *2}}
 set clock_max_skew 25                           ;# ps, port registers must sit within 47 ps of the mean
 # The builder's default puts a wide rule on every level of the tree here,
 # because the partitions cover most of the core. Only the roots get one, to
