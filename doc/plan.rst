@@ -849,8 +849,32 @@ come with scan flops that have only an inverted output. The whole block is
 therefore about 93,000 cells at synthesis against the planned 191,000, with
 its 64 SRAMs.
 
-The planned sizes stay at 22,000 cells for the partition and 15,000 for the
-top. The locked cell limits are twice these estimates, and utilization is
-held to 53% by the project's own floorplan check. The partition's outline
+The planned size was therefore corrected to the measured one at
+``NUM_CONTEXTS`` = 32, because the function is complete at that size and no
+logic is added to reach an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned size
+     - Measured
+   * - ``prs_engine``
+     - 22,000 cells
+     - about 9,200 cells
+     - 9,196 at the first synthesis (runs, First synthesis), 9,188 on the
+       frozen RTL (sign-off's synthesized count)
+   * - ``prs_top``
+     - 15,000 cells
+     - about 19,100 cells
+     - 19,028 at the first synthesis, 19,076 on the frozen RTL
+   * - Block
+     - 191,000 cells
+     - about 93,000 cells
+     - 92,324 on the frozen RTL (sign-off's count over all levels)
+
+The locked cell limits stay at twice the estimates, and utilization is held
+to 53% by the project's own floorplan check. The partition's outline
 comes from its measured cells and macros at that utilization, and the top's
 outline from the partition's abstract (see Floorplan).

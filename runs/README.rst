@@ -212,6 +212,94 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 0 at both levels
      - 36,979 top (partitions aside), 12,521 partition
      - 5,919 top cells, 2,391 partition cells
+   * - `top-header-margin`_ (stronger clock buffers)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - +7.5
+     - 0
+     - +12.2 at FF
+     - not recorded
+     - not recorded
+     - 37,050
+     - 5,903
+   * - `top-header-margin`_ (and clusters of 32, kept)
+     - prs_top
+     - 21fb16d
+     - routing
+     - +10.2
+     - 0
+     - +11.5 at FF
+     - not recorded
+     - 0
+     - 36,753
+     - 5,886
+   * - `top-header-margin`_ (and a wide clock entry, dropped)
+     - prs_top
+     - 3d5746d
+     - routing
+     - +7.2
+     - 0
+     - +10.5 at FF
+     - not recorded
+     - 2
+     - 36,573
+     - 5,862
+   * - `top-cells`_ (first chain trial, one buffer, old tree)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - +5.2
+     - 0
+     - +9.2 at FF
+     - not recorded
+     - 0
+     - 36,686
+     - 5,838
+   * - `top-cells`_ (broadcast chains)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - -24.0
+     - -156.8
+     - +7.7 at FF
+     - not recorded
+     - 0
+     - 37,921
+     - 5,899
+   * - `top-cells`_ (chains and wide entry)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - -10.9
+     - -10.9
+     - +7.3 at FF
+     - not recorded
+     - 2
+     - 38,278
+     - 6,137
+   * - `top-cells`_ (placer keeps no repair)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - -107.3
+     - -286.7
+     - +6.1 at FF
+     - not recorded
+     - not recorded
+     - 37,035
+     - 6,127
+   * - `top-cells`_ (chains, placer keeps no repair)
+     - prs_top
+     - trial on 68dc0c9
+     - routing
+     - -21.7
+     - -1,850.5
+     - +3.4 at FF
+     - not recorded
+     - not recorded
+     - 37,270
+     - 6,045
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -235,3 +323,5 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _top-congestion: top-congestion.rst
 .. _top-signoff: top-signoff.rst
 .. _rtl-freeze: rtl-freeze.rst
+.. _top-header-margin: top-header-margin.rst
+.. _top-cells: top-cells.rst
