@@ -245,7 +245,7 @@ test-liberty-ports:
 	  > $(CHECK_DIR)/liberty/bad.log; then \
 	  echo "check_liberty_ports passed a bad view"; exit 1; \
 	fi
-	@grep -q "^SS   res_ input        setup .*-15.5  FAIL" $(CHECK_DIR)/liberty/bad.log
+	@grep -q "^SS   res_ input        setup .*-23.1  FAIL" $(CHECK_DIR)/liberty/bad.log
 	@echo "check_liberty_ports fails the bad view as it should"
 
 # CELL ORIGINS

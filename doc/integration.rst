@@ -10,44 +10,57 @@ needs beyond that to place, time, power and test the block.
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout. None of them is kept in
-the repository.
+``make handoff`` builds both levels from a clean checkout and gathers every
+view into ``build/handoff/prs_top/`` and ``build/handoff/prs_engine/``, then
+lists what it wrote with the sizes. None of the views is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 18 41 41
 
    * - View
-     - ``prs_top`` (``make gds-prs_top scan-map-prs_top``)
-     - ``prs_engine`` (``make gds-prs_engine views-prs_engine``)
+     - ``prs_top``
+     - ``prs_engine``
    * - GDS
-     - ``build/prs_top/final/prs_top.gds``, the eight partitions merged
-     - ``build/prs_engine/final/prs_engine.gds``
+     - ``prs_top.gds``, the eight partitions merged in
+     - ``prs_engine.gds``
    * - LEF
-     - not built
-     - ``build/prs_engine/views/prs_engine.lef``: outline, pins and
-       routing blockages
+     - ``prs_top.lef``: outline, every signal pin with its layer and shape
+       on its edge, obstructions on M1 to M9, and ``VDD`` and ``VSS`` as
+       the M9 straps of the block's mesh and the bumps (one ``CLASS BUMP``
+       port a bump, 16 um square on the pad layer)
+     - ``prs_engine.lef``: outline, pins on the spine edge, obstructions on
+       M1 to M6, supply pins on its M6 straps
    * - Liberty
-     - not built
-     - ``prs_engine_{slow,typical,fast}.lib`` beside the LEF, one corner a
-       session
+     - ``prs_top_{slow,typical,fast}.lib``, functional mode, one corner a
+       session, the partitions read through their own views
+     - ``prs_engine_{slow,typical,fast}.lib``, functional mode, one corner
+       a session
    * - Netlist
-     - ``build/prs_top/final/prs_top.v``, partitions as instances
-     - ``prs_engine.v`` beside the LEF
+     - ``prs_top.v``, the partitions as instances
+     - ``prs_engine.v``
    * - SPEF
-     - not built by the flow; sign-off extracts its own
-     - ``prs_engine_{slow,typical,fast}.spef`` beside the LEF
+     - ``prs_top_{slow,typical,fast}.spef``, extracted from the final DEF
+       with the kit's cut resistances, ending at the partitions' pins
+     - ``prs_engine_{slow,typical,fast}.spef``
    * - SDC
-     - ``constraints/prs_top_{func,shift,capture}.sdc``
-     - ``constraints/prs_engine_{func,shift,capture}.sdc``
+     - ``prs_top_{func,shift,capture}.sdc``
+     - ``prs_engine_{func,shift,capture}.sdc``
    * - Chain and stagger-group map
-     - ``build/prs_top/scan_map/scan_map.txt`` and ``scan_map.csv``: every
-       chain of both levels
+     - ``scan_map.txt`` and ``scan_map.csv``, every chain of both levels
+       (see `Scan`_)
      -
 
-The chip sees the block as a whole, so the top's own timing and abstract
-views are left for the chip's flow to write from the final database; sign-off
-times the top flat on its extracted parasitics.
+The kit has one set of extraction rules, so the three SPEF files of a
+level hold the same parasitics under each corner's name.
+
+The timing views model functional mode only. Shift and capture are given to
+the chip as budgets: every port is held to 2.0 ns on its group's scan clock
+(see `Port timing`_), and the chain and stagger-group map gives the chains,
+the phases and the ``scan_en`` rule. The chip's test flow times its own side
+of the scan ports against those budgets and needs no timing view of the
+block in test.
 
 Floorplan
 ---------

@@ -79,6 +79,12 @@ def read_block_liberty(path):
     for match in re.finditer(r'\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{(.*?)\n    \}', text, re.S):
         name, body = match.group(1), match.group(2)
         capacitance = re.search(r"\n\s*capacitance\s*:\s*(\S+)\s*;", body)
+        capacitance = float(capacitance.group(1)) if capacitance else 0.0
+        loads = {}
+        for edge in ("rise", "fall"):
+            bounds = re.search(rf"\n\s*{edge}_capacitance_range\s*\(\s*([^,\s]+)\s*,\s*([^)\s]+)\s*\)", body)
+            loads[edge] = {"min": float(bounds.group(1)), "max": float(bounds.group(2))} if bounds else \
+                {"min": capacitance, "max": capacitance}
         direction = re.search(r"direction\s*:\s*(\w+)\s*;", body)
         arcs = []
         for group in re.split(r"\n\s*timing\s*\(\s*\)\s*\{", body)[1:]:
@@ -93,7 +99,7 @@ def read_block_liberty(path):
             arcs.append({"related": related.group(1) if related else None,
                          "type": kind.group(1) if kind else "combinational", "early": bool(condition),
                          "tables": tables})
-        pins[name] = {"capacitance": float(capacitance.group(1)) if capacitance else 0.0,
+        pins[name] = {"loads": loads,
                       "direction": direction.group(1) if direction else "", "arcs": arcs}
     if not pins:
         raise CheckError(f"no pins in {path}")
@@ -128,11 +134,13 @@ def read_driver(path, cell, pin):
     return tables
 
 
-def drive(driver, load):
+def drive(driver, pin, side):
     # The timer counts only the load-dependent part of a driving cell's
-    # delay, so the delay into zero load is taken off.
+    # delay, so the delay into zero load is taken off. The early side loads
+    # the driver with the low end of the pin's capacitance range.
     result = {}
     for edge in ("rise", "fall"):
+        load = pin["loads"][edge][side]
         delay = driver[f"cell_{edge}"]
         full = lookup(delay, input_net_transition=0.0, total_output_net_capacitance=load)
         empty = lookup(delay, input_net_transition=0.0, total_output_net_capacitance=0.0)
@@ -319,12 +327,25 @@ def check_corner(label, liberty, signoff_dir, cell_library, clock_name, toleranc
     if printed_early is not None and abs(printed_early - early) > 0.5:
         raise CheckError(f"reference pin early arrival {printed_early:.1f} ps in hold.rpt, "
                          f"{early:.1f} ps from the mean")
-    clock = clock_port_arrivals(setup_paths, clock_name)
-    clock["name"] = clock_name
+    port_clock = clock_port_arrivals(setup_paths, clock_name)
     if clock_name not in pins:
         raise CheckError(f"{liberty} has no pin {clock_name}")
 
-    # Clock port and its insertion in the view
+    # Clock at the view's pin
+    # Sign-off's arrival at the clock port already holds the delay of the
+    # port's own net to the tree's first buffer, because the timer puts a
+    # driving cell's delay on the wires from the port. The view holds that net
+    # again inside its clock arcs, so the clock is driven here into the
+    # view's pin capacitance, as a chip's timer drives it.
+    clock_driver = sdc["drivers"].get(clock_name)
+    if clock_driver is None:
+        raise CheckError(f"sign-off gives {clock_name} no driving cell")
+    clock = {"name": clock_name}
+    for derate, side in (("late", "max"), ("early", "min")):
+        delay, slew = drive(cell_library(clock_driver), pins[clock_name], side)["rise"]
+        clock[derate] = (delay * sdc["derates"][derate], slew)
+
+    # Clock insertion in the view
     tree = {}
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
         timing = arc(pins[clock_name], clock_name, kind) or arc(pins[clock_name], None, kind)
@@ -332,10 +353,11 @@ def check_corner(label, liberty, signoff_dir, cell_library, clock_name, toleranc
             raise CheckError(f"{liberty}: {clock_name} has no {kind}")
         tree[kind] = lookup(timing["tables"]["cell_rise"], input_net_transition=clock["late"][1])
     print(f"{label}: reference {reference_pin} mean {reference_mean:.1f} late {late:.1f} early {early:.1f} ps, "
-          f"clock port late {clock['late'][0]:.1f} early {clock['early'][0]:.1f} ps")
+          f"clock port late {port_clock['late'][0]:.1f} early {port_clock['early'][0]:.1f} ps, "
+          f"at the view's pin late {clock['late'][0]:.1f} early {clock['early'][0]:.1f} ps")
     print(f"{label}: view insertion at {clock['late'][1]:.1f} ps clock slew min {tree['min_clock_tree_path']:.1f} "
           f"max {tree['max_clock_tree_path']:.1f} ps, sign-off reference from the pin "
-          f"{reference_mean - (clock['late'][0] + clock['early'][0]) / 2:.1f} ps")
+          f"{reference_mean - (port_clock['late'][0] + port_clock['early'][0]) / 2:.1f} ps")
 
     rows = []
     for group, pattern in INPUT_GROUPS.items():
@@ -348,7 +370,7 @@ def check_corner(label, liberty, signoff_dir, cell_library, clock_name, toleranc
                 driver_cell = sdc["drivers"].get(port)
                 if driver_cell is None:
                     raise CheckError(f"sign-off gives {port} no driving cell")
-                edges = drive(cell_library(driver_cell), pins[port]["capacitance"])
+                edges = drive(cell_library(driver_cell), pins[port], side)
                 slack = input_slack(pins[port], clock, edges, reference, sdc, port, check)
                 if slack is None:
                     raise CheckError(f"{liberty}: {port} has no {check} arc to {clock_name}")
