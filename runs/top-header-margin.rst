@@ -185,9 +185,10 @@ group at SS; it is not shown to hold on other placements.
 What did not help
 -----------------
 
-- The wider entry did not move the top's timing view: its port arcs still
-  read 10 to 13 ps off sign-off's at every corner (runs, Top hand-off views),
-  so the clock pin's wire is not the cause of that offset.
+- With the wider entry the port check of the top's timing view still read
+  10 to 13 ps off sign-off's at every corner. That offset turned out to be
+  the check counting the entry wire twice (runs, Top hand-off views), which
+  a wider wire does not remove.
 - Header hold stays thin, because the hold cells that make it are what cost
   the setup side. A cut of insertion gains both sides, but only by 5% of what
   it removes.
