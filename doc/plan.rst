@@ -280,8 +280,11 @@ a credit, and only while the order FIFO has room. The FIFO records the engine
 of every header (3 bits) from dispatch to release. A header can be in a
 context, on a result link or in an egress queue until it is released, so the
 FIFO holds 8 x (``NUM_CONTEXTS`` + queue depth + link stages) entries. Its
-full flag also stops dispatch. The egress releases the queue heads in the
-order that the FIFO gives.
+full flag also stops dispatch, but no traffic can reach it. The context
+credits and the result-link credits allow at most 8 x (``NUM_CONTEXTS`` +
+queue depth) headers outstanding (272 at 32 contexts), because the ingress
+and the links see each release in the same cycle. The egress releases the
+queue heads in the order that the FIFO gives.
 
 The two engines of a column share one result link to the egress, with credit
 flow control into a small queue per engine. A link carries one result a
