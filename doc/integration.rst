@@ -98,7 +98,7 @@ routing must not cross the outline.
 
 On the routed top the header pins lie between 80.5 and 136.0 um up the west
 edge and the result pins between 93.2 and 118.1 um up the east edge, both
-about the middle of the spine (make signoff, a5d20c7). On the south edge
+about the middle of the spine (make signoff, 67a5e34). On the south edge
 ``clk`` sits near the middle, at x = 338.8 um. The control port, ``cfg_clk``
 and ``cfg_rst_n`` lie just west of it, and ``rst_n``, ``scan_mode`` and
 ``scan_en`` just east of it. The 60 chain inputs, 60 chain outputs and the
@@ -159,49 +159,58 @@ pin, at the registers on that clock's port paths. Every port budget (see
      - Run
    * - ``clk``
      - func
-     - 0.595
-     - 0.339
-     - make signoff, a5d20c7
+     - 0.535
+     - 0.317
+     - make signoff, 67a5e34
    * - ``cfg_clk``
      - func
-     - 0.294
-     - 0.157
-     - make signoff, a5d20c7
+     - 0.280
+     - 0.151
+     - make signoff, 67a5e34
    * - ``scan_clk[0]``
      - shift and capture
-     - 0.677
-     - 0.377
-     - make signoff, a5d20c7
+     - 0.586
+     - 0.334
+     - make signoff, 67a5e34
    * - ``scan_clk[1]``
      - shift and capture
-     - 0.686
-     - 0.374
-     - make signoff, a5d20c7
+     - 0.623
+     - 0.339
+     - make signoff, 67a5e34
    * - ``scan_clk[2]``
      - shift and capture
-     - 0.655
-     - 0.361
-     - make signoff, a5d20c7
+     - 0.590
+     - 0.334
+     - make signoff, 67a5e34
    * - ``scan_clk[3]``
      - shift and capture
-     - 0.654
-     - 0.367
-     - make signoff, a5d20c7
+     - 0.607
+     - 0.347
+     - make signoff, 67a5e34
 
-No port register of ``clk`` is further than 16.0 ps from the mean, against a
-bound of 47 ps (make signoff, a5d20c7). Over all of the top's flops, the
-four groups' mean insertion delays of ``clk`` lie within 18.1 ps of each
-other at SS (518.4 to 536.5 ps) and 11.1 ps at FF (305.5 to 316.6 ps). In
-test the four scan clocks agree within 36.0 ps at SS and 14.7 ps at FF. The
-bound is 50 ps in both (group skew check, make signoff, a5d20c7).
+No port register of ``clk`` is further than 14.0 ps from the mean, against a
+bound of 47 ps (make signoff, 67a5e34). Over all of the top's flops, the four groups'
+mean insertion delays of ``clk`` lie within 7.8 ps of each other at SS (455.0
+to 462.8 ps) and 7.3 ps at FF (280.7 to 288.0 ps). In test the four scan
+clocks agree within 40.6 ps at SS and 14.3 ps at FF. The bound is 50 ps in
+both (group skew check, make signoff, 67a5e34).
 
 The chip's clock tree must treat the ``clk`` pin as a sink that already has
 the insertion delay above, so that the chip's flops at the header and result
 ports are clocked together with the block's port registers at SS and at FF.
 Any difference between the two, at either corner, is taken from the chip's
 side of the port budgets. ``cfg_clk`` can be balanced the same way, and its
-2.0 ns budgets leave more room. The top's Liberty model carries the same
-insertion delay on each clock pin.
+2.0 ns budgets leave more room.
+
+The top's timing views hold the insertion delay as the clock tree paths of
+each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), without
+derate, for the chip's timer to derate. They are timed from a clean ramp at
+the pin, with the pin's own capacitance as its load (15.4 to 16.0 fF on
+``clk`` at SS). Driven as sign-off drives the pin, through a BUFx2, the
+views give port slacks within 3.3 ps of sign-off's at SS, TT and FF (own
+check ``check-liberty-prs_top``, runs, Top hand-off views). Their clock
+comes about 2.5 ps (SS) to 2.9 ps (FF) later than sign-off's, because a
+block model takes the 109 um entry wire from the pin as a lumped load.
 
 Resets
 ------
@@ -274,14 +283,14 @@ flops may switch on one edge, so the groups shift on four phases of the
      - 29.2%
 
 The chain lengths and group sizes are those of the routed top (make
-signoff, a5d20c7). No chain exceeds 250 flops and no group holds more than
+signoff, 67a5e34). No chain exceeds 250 flops and no group holds more than
 30% of the 41,709 scan flops.
 
 Adjacent group edges must stay at least 1.0 ns apart inside the block at
 both corners. With the four phases ideal at the pins, the closest pair is
-1.18 ns apart at SS and 1.21 ns at FF (group skew check, make signoff,
-a5d20c7). Any skew between the four ``scan_clk`` pins, as the chip delivers
-them, comes off this spacing, so it must stay under 180 ps at SS and 210 ps
+1.176 ns apart at SS and 1.206 ns at FF (group skew check, make signoff,
+67a5e34). Any skew between the four ``scan_clk`` pins, as the chip delivers
+them, comes off this spacing, so it must stay under 176 ps at SS and 206 ps
 at FF. The test
 controller drives the four phases from their own ports.
 
@@ -301,7 +310,7 @@ pattern runs as follows:
 5. Shift the result out, overlapped with the next pattern in.
 
 The scan shift simulation runs this sequence through every chain of the
-routed top and passes (make signoff, a5d20c7).
+routed top and passes (make signoff, 67a5e34).
 
 ``make scan-map-prs_top`` writes the chain and stagger-group map for the
 chip's test controller into ``build/prs_top/scan_map/``. It reads the routed
@@ -318,16 +327,16 @@ corners. ``scan_map.txt`` has four sections:
 - FLOP ORDER, the flops of each chain from ``scan_in`` to ``scan_out``,
   numbered from 0. A partition's flop is named ``instance/flop``.
 
-On the routed top (make signoff, a5d20c7) its GROUPS section reads::
+On the routed top (make signoff, 67a5e34) its GROUPS section reads::
 
     GROUPS (shift period 5.00 ns, insertion delay in ns from the clock port, mean and first to last flop)
     group  clock port   offset_ns  chains  flops  share_pct             slow_insertion             fast_insertion
-        0  scan_clk[0]       0.00      60  10551       25.3    0.623 (0.592-0.643)    0.355 (0.345-0.367)
-        1  scan_clk[1]       1.25      60   9682       23.2    0.635 (0.617-0.651)    0.355 (0.344-0.365)
-        2  scan_clk[2]       2.50      60   9293       22.3    0.603 (0.582-0.619)    0.341 (0.325-0.351)
-        3  scan_clk[3]       3.75      60  12183       29.2    0.599 (0.573-0.621)    0.346 (0.331-0.359)
-    Closest edges of adjacent groups at the slow corner: 1.180 ns
-    Closest edges of adjacent groups at the fast corner: 1.210 ns
+        0  scan_clk[0]       0.00      60  10551       25.3    0.527 (0.501-0.547)    0.311 (0.296-0.323)
+        1  scan_clk[1]       1.25      60   9682       23.2    0.567 (0.544-0.585)    0.318 (0.304-0.332)
+        2  scan_clk[2]       2.50      60   9293       22.3    0.535 (0.516-0.550)    0.313 (0.298-0.324)
+        3  scan_clk[3]       3.75      60  12183       29.2    0.551 (0.523-0.576)    0.325 (0.308-0.341)
+    Closest edges of adjacent groups at the slow corner: 1.176 ns
+    Closest edges of adjacent groups at the fast corner: 1.206 ns
 
 ``scan_map.csv`` holds one row per scan flop, 41,709 rows, with the columns
 ``scan_in``, ``scan_out``, ``group``, ``clock``, ``offset_ns``, ``level``,
@@ -427,33 +436,33 @@ and VSS carry the same current.
      - shift
      - Run
    * - Block power (estimate)
-     - 220.3 mW
-     - 40.3 mW
-     - make signoff, a5d20c7
+     - 220.2 mW
+     - 40.2 mW
+     - make signoff, 67a5e34
    * - of which the eight partitions (estimate)
      - 203.2 mW
      - 31.0 mW
-     - make signoff, a5d20c7
+     - make signoff, 67a5e34
    * - of which SRAMs, at the specification's figures
      - 160 mW
      - 6.4 mW
      - specification
    * - Current per rail at 0.70 V (estimate)
      - 315 mA
-     - 57.5 mA
-     - make signoff, a5d20c7
+     - 57.4 mA
+     - make signoff, 67a5e34
    * - Top static drop, VDD / VSS, limit 1.8% (estimate)
-     - 0.71% / 0.66%
-     - 0.34% / 0.26%
-     - make signoff, a5d20c7
+     - 0.74% / 0.66%
+     - 0.32% / 0.27%
+     - make signoff, 67a5e34
    * - Partition static drop, VDD / VSS, limit 0.6% (estimate)
      - 0.50% / 0.56%
-     - 0.115% / 0.10%
-     - make signoff, a5d20c7
+     - 0.12% / 0.10%
+     - make signoff, 67a5e34
    * - Sum of the two levels, VDD / VSS, limit 2.4% (estimate)
-     - 1.21% / 1.22%
-     - 0.46% / 0.37%
-     - make signoff, a5d20c7
+     - 1.24% / 1.22%
+     - 0.44% / 0.37%
+     - make signoff, 67a5e34
 
 The current per rail is the block power over 0.70 V, about 12 mA a bump on
 average in func. The sums add each level's worst point, which need not lie
@@ -474,7 +483,7 @@ and are estimates:
   typical view at SS, TT and FF with a 10% derate each way. The worst setup
   slack of these paths in func at SS is +93.8 ps into a window register
   file's read enable, and +113.1 ps from a table bank's read data (make
-  signoff, a5d20c7).
+  signoff, 67a5e34).
 
 The block's port timing passes through no SRAM, apart from ``scan_en``,
 which reaches the SRAM enables directly (Interface, Engine ports).
@@ -482,28 +491,34 @@ which reaches the SRAM enables directly (Interface, Engine ports).
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off run (make signoff,
-a5d20c7) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top,
-with these points open or checked only in part:
+The block is not signed off. The run of record (make signoff, 67a5e34) gave
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, and the top's
+release run ends SIGNOFF FAIL on the same single row (runs, Release runs).
+These points are open or checked only in part:
 
-- **Crossings in capture.** The crossings check holds every ``scan_*``
-  input at 0 in every mode, the scan clocks too, so in capture no clock
-  reaches a register and the check ends in an error. It stands in the
+- **Crossings in capture.** In capture the crossings check takes
+  ``scan_en``, the four scan clocks and every ``scan_in`` bit as 0, so no
+  clock reaches a register and the check ends in an error. It stands in the
   pending list as a fault of the check. In its place, sign-off's timing of
-  capture times the four scan clocks together (setup +1,722.6 ps at SS, hold
-  +6.3 ps at FF), and the project's flat timing across both levels passes in
-  capture at SS and FF (make signoff, a5d20c7). The crossings check passes
-  in func.
-- **Header interface margin.** The worst setup path of the block is
-  ``hdr_handle[23]`` into its port register ``u_ingress.port_data[23]``,
-  +3.0 ps at SS in func, and flat timing gives +6.2 ps as its worst setup in
-  func at SS (make signoff, a5d20c7). The header source must keep to the
-  612 ps budget. About 3 ps more on the chip side, or a chip clock that
-  reaches the header source about 3 ps late against the 0.595 ns insertion
-  delay of ``clk`` at SS, makes the path fail.
+  capture finds every register clock pin on one of the four scan clocks, no
+  unconstrained endpoint and every path between the scan clocks timed, with
+  +1,646.1 ps of setup at SS and +8.3 ps of hold at FF, and the project's
+  flat timing across both levels passes in capture at SS and FF (make
+  signoff, 67a5e34). The crossings check passes in func.
+- **Header interface margin.** The worst setup path of the block is a header
+  input into its port register (``hdr_data[79]`` into
+  ``u_ingress.port_data[111]``), +20.4 ps at SS in func, and the worst hold
+  path is a header input too, +7.8 ps at FF (make signoff, 67a5e34). The
+  header source must keep to the 612 ps budget, and the chip's ``clk`` at the
+  header source must stay within those margins of the block's 0.535 ns
+  (SS) and 0.317 ns (FF) insertion delay.
 - **DRC on a sample.** The DRC deck ran on 308 of the die's 1,540 windows
   and found nothing beyond the rules that stock blocks break too (make
-  signoff, a5d20c7). The other windows were not checked.
+  signoff, 67a5e34). The other windows were not checked.
 - **LVS by tracing.** The kit has no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device, and at the top
   it traced the partitions to their pins without checking inside them.
+- **Partition timing views.** The partition's views take the router's
+  extraction, up to 11 ps from sign-off's, and its output arcs read 10 to
+  47 ps optimistic for hold against flat timing (runs, Top hand-off views).
+  The top's own views and the flat timing are not affected.

@@ -300,6 +300,50 @@ The RTL freeze and the top outline that goes with it are recorded in
      - not recorded
      - 37,270
      - 6,045
+   * - `top-signoff`_ (make signoff, release 1.0)
+     - prs_engine and prs_top
+     - 67a5e34
+     - sign-off, partition SIGNOFF PASS, top SIGNOFF OPEN (crossings)
+     - 0 (setup slack +20.4 top, +50.6 partition)
+     - 0
+     - +7.8 top, +8.4 partition
+     - n/a
+     - 0 at both levels
+     - 36,753 top (partitions aside), 12,521 partition
+     - 5,886 top cells, 2,391 partition cells
+   * - `release`_ (partition)
+     - prs_engine
+     - e217037
+     - release, SIGNOFF PASS
+     - 0 (+50.6)
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 12,521
+     - 2,391
+   * - `release`_ (top)
+     - prs_top
+     - layout of 21fb16d, tree at 67a5e34
+     - release, SIGNOFF FAIL on the crossings row alone
+     - 0 (+20.4)
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 36,753
+     - 5,886
+   * - `top-views`_ (view check at 3.3 ps)
+     - prs_top
+     - cb3fbcb on the layout of 21fb16d
+     - hand-off views, Liberty at SS, TT and FF against sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -325,3 +369,5 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _rtl-freeze: rtl-freeze.rst
 .. _top-header-margin: top-header-margin.rst
 .. _top-cells: top-cells.rst
+.. _release: release.rst
+.. _top-views: top-views.rst

@@ -48,7 +48,9 @@ view's clock comes about 2.5 ps (SS) to 2.9 ps (FF) later than sign-off's.
 
 Check on the views of 21fb16d's layout, against sign-off's timing of the
 same layout (``--only slack,clocks,electrical,sdc``; view slack minus
-sign-off slack, ps); every group passes:
+sign-off slack, ps); every group passes. The same check, run at e217037 on
+the views and the whole sign-off run of the run of record (runs, Top
+sign-off), gives the same table:
 
 .. list-table::
    :header-rows: 1
