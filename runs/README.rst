@@ -344,6 +344,28 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `release`_ (crossings check alone, signoff 1.6d)
+     - prs_top
+     - 9f324c4
+     - crossings only, still a tool error in capture
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release`_ (bench of e217037, function checks)
+     - prs_top
+     - e217037
+     - design, bench, coverage, mutants, gatesim: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb

@@ -80,5 +80,16 @@ events, the order FIFO's near-full flag, which credits keep out of reach
 (Specification, order FIFO), and the same idle-read choice of a window macro
 as survivor 109 of the partition.
 
+Before the release run, the crossings check alone was run again on the top
+(``--only crossings``, signoff 1.6d, layout of a5d20c7) to see whether the
+command still takes the scan clocks as 0 in capture. It does, and its notes
+name the inputs it holds: ``scan_en``, ``scan_clk[0]`` to ``scan_clk[3]`` and
+``scan_in[0]`` to ``scan_in[239]``, with shift not searched. That decided the
+wording of the pending row.
+
+The bench of e217037 was also run at the top with ``--only
+design,bench,coverage,mutants,gatesim``: all passed, lines 99.7% and
+branches 99.6%, mutants 28 of 30 and 17 of 20, the same five survivors.
+
 Not run at the release: the project's own checks, which ``make signoff``
 runs (runs, Top sign-off).
