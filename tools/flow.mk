@@ -15,6 +15,16 @@ endef
 PNR_TOOL := laypnr
 PNR_HOOKS := $(abspath $(wildcard tools/pnr_hooks.tcl))
 
+# TIMING ACROSS THE HIERARCHY
+# Flat timing and the check of the partition's abstract read the partition's
+# SPEF under each instance (read_spef -path) and the top's SPEF over it. sta
+# 3.1.0 then keeps, for each net that crosses a partition's edge, the wires of
+# one side only: report_parasitic_annotation finds 3,380 partially
+# unannotated drivers in the flat top, and the top's clock leaves and every
+# partition output lose their top wires. The router's timer joins the two
+# and finds every driver annotated, so these checks run in it.
+HIER_TIMER := $(PNR_TOOL)
+
 define run_pnr
 	env $(FLOW_ENV) $(4) RESULT_DIR=$(abspath $(1)) REPORT_DIR=$(abspath $(1)) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(abspath $(1))/$(2).log \

@@ -18,7 +18,7 @@ endef
 
 $(TOP_B)/views/inputs.sha: FORCE $(TOP_B)/finish/done.sha $(TOP_B)/power_sources/done.sha
 	@scripts/stamp.sh $@ $(TOP_STAMP) $(TOP_SETTINGS) $(TOP_ENGINE_LEF) tools/views.mk flow/common.tcl flow/top/views.tcl \
-	  flow/top/extract.tcl "$(EXTRACT_TOOL) $$($(EXTRACT_TOOL) -version)" $(PLATFORM_DIR)/setRC.tcl \
+	  flow/extract.tcl "$(EXTRACT_TOOL) $$($(EXTRACT_TOOL) -version)" $(PLATFORM_DIR)/setRC.tcl \
 	  $(PLATFORM_DIR)/rcx_patterns.rules scripts/lef_supply_pins.py $(FAST_LIBS) $(TYPICAL_LIBS) $(TOP_VIEW_ENGINE_LIBS) \
 	  $(TOP_B)/finish/done.sha $(TOP_B)/power_sources/done.sha
 
@@ -27,7 +27,7 @@ $(TOP_B)/views/done.sha: $(TOP_B)/views/inputs.sha
 	@rm -f $@
 	@start=$$(date +%s); \
 	env $(TOP_ENV) RESULT_DIR=$(abspath $(TOP_B))/views \
-	  $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(abspath flow/top/extract.tcl) \
+	  $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(abspath flow/extract.tcl) \
 	  > $(TOP_B)/views/extract.log 2>&1 || { tail -20 $(TOP_B)/views/extract.log; exit 1; }; \
 	grep "^cut V[1-8] " $(TOP_B)/views/extract.log | tr '\n' ' '; echo; \
 	$(call run_top_views,views,) || { tail -20 $(TOP_B)/views/views.log; exit 1; }; \
