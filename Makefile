@@ -138,22 +138,37 @@ doc/images/$(DESIGN).png: $(B)/finish/done.sha flow/image.tcl
 readme-image-$(DESIGN): doc/images/$(DESIGN).png
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, because with several
-# corners loaded every view takes the slow corner's clock-to-output.
+# The parasitics are extracted as sign-off extracts them, cut resistances
+# included (tools/views.mk names the extraction tool). Each timing view is
+# then written in a session of its own, because with several corners loaded
+# every view takes the slow corner's clock-to-output. Last, each view gets
+# its model margins, so that the residues of a block model (the clock and
+# output pins as lumped loads, arcs timed from a clean ramp), which are under
+# a ps here, fall on the pessimistic side for setup and hold (runs, Partition
+# abstract).
 VIEW_CORNERS := slow typical fast
+VIEW_MARGINS := --setup 1.0 --hold 1.0 --early-output 2.0
 
 $(B)/views/inputs.sha: FORCE $(B)/finish/done.sha
-	@scripts/stamp.sh $@ $(STAMP_COMMON) flow/common.tcl flow/views.tcl $(FAST_LIBS) $(TYPICAL_LIBS) \
-	  $(B)/finish/done.sha
+	@scripts/stamp.sh $@ $(STAMP_COMMON) flow/common.tcl flow/views.tcl flow/extract.tcl \
+	  "$(EXTRACT_TOOL) $$($(EXTRACT_TOOL) -version)" $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(FAST_LIBS) $(TYPICAL_LIBS) scripts/view_margins.py "$(VIEW_MARGINS)" $(B)/finish/done.sha
 
 $(B)/views/done.sha: $(B)/views/inputs.sha
 	@echo "views of $(DESIGN)"
 	@rm -f $@
+	@mkdir -p $(B)/views
 	@start=$$(date +%s); \
+	env $(FLOW_ENV) RESULT_DIR=$(abspath $(B))/views \
+	  $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(abspath flow/extract.tcl) \
+	  > $(B)/views/extract.log 2>&1 || { tail -20 $(B)/views/extract.log; exit 1; }; \
+	grep "^cut V[1-8] " $(B)/views/extract.log | tr '\n' ' '; echo; \
 	$(call run_pnr,$(B)/views,views,flow/views.tcl,VIEW_CORNER=) || { tail -20 $(B)/views/views.log; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_pnr,$(B)/views,views_$$corner,flow/views.tcl,VIEW_CORNER=$$corner) \
 	    || { tail -20 $(B)/views/views_$$corner.log; exit 1; }; \
+	  python3 scripts/view_margins.py $(B)/views/$(DESIGN)_$${corner}_model.lib $(VIEW_MARGINS) \
+	    --out $(B)/views/$(DESIGN)_$$corner.lib || exit 1; \
 	done; \
 	echo $$(( $$(date +%s) - start )) > $(B)/views/runtime_s
 	@cp $< $@

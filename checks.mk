@@ -196,7 +196,7 @@ flat-timing-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	    env $(FLAT_ENV) CORNER=$$corner MODE=$$mode CELL_LIBS="$$libs" \
 	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef SDC=constraints/$(TOP)_$$mode.sdc \
 	      REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
-	      sta -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep "^flat_timing" $(FLAT_DIR)/$${corner}_$$mode.log || { tail -5 $(FLAT_DIR)/$${corner}_$$mode.log; status=1; }; \
 	  done; \
@@ -213,12 +213,20 @@ test-flat-timing:
 	  PARTITION_NETLIST=$(FLAT_BAD)_partition.v TOP_SPEF=$(FLAT_BAD)_top.spef \
 	  PARTITION_SPEF=$(FLAT_BAD)_partition.spef MACRO_LIBS= CORNER=slow MODE=bad CELL_LIBS='$(FLAT_BAD_LIBS)' \
 	  SDC=$(FLAT_BAD).sdc REPORT=$(CHECK_DIR)/flat_timing_bad.rpt \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1; then \
+	  $(HIER_TIMER) -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1; then \
 	  echo "flat_timing passed a bad design"; exit 1; \
 	fi
 	@grep -q "flat_timing: FAIL slow bad setup slack" $(CHECK_DIR)/flat_timing_bad.log
 	@grep -q "flat_timing: FAIL slow bad hold slack" $(CHECK_DIR)/flat_timing_bad.log
-	@echo "flat_timing fails the bad design as it should"
+	@if env DESIGN=flat_top PARTITION=flat_partition TOP_NETLIST=$(FLAT_BAD)_top.v \
+	  PARTITION_NETLIST=$(FLAT_BAD)_partition.v TOP_SPEF=tests/cases/flat_timing_partial_top.spef \
+	  PARTITION_SPEF=$(FLAT_BAD)_partition.spef MACRO_LIBS= CORNER=slow MODE=bad CELL_LIBS='$(FLAT_BAD_LIBS)' \
+	  SDC=$(FLAT_BAD).sdc REPORT=$(CHECK_DIR)/flat_timing_partial.rpt \
+	  $(HIER_TIMER) -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_partial.log 2>&1; then \
+	  echo "flat_timing passed a net cut from its driver"; exit 1; \
+	fi
+	@grep -q "flat_timing: FAIL 1 drivers have only part of their net's parasitics" $(CHECK_DIR)/flat_timing_partial.log
+	@echo "flat_timing fails the bad design and the cut net as it should"
 
 # LIBERTY PORT TIMING
 # Each corner of the top's timing view is timed at its ports against the
@@ -248,6 +256,86 @@ test-liberty-ports:
 	@grep -q "^SS   res_ input        setup .*-23.1  FAIL" $(CHECK_DIR)/liberty/bad.log
 	@echo "check_liberty_ports fails the bad view as it should"
 
+# PARTITION ABSTRACT AGAINST FLAT TIMING
+# The top is timed in functional mode twice at each corner, once flat and
+# once with the partition's timing view of that corner as a cell, on the same
+# top netlist and SPEF. Every pin group of every partition instance must give
+# the same worst slack within 5 ps either way: setup and hold at SS, hold at
+# FF. TT is compared for the record only (ABSTRACT_CORNERS).
+ABSTRACT_DIR := $(BUILD)/abstract
+ABSTRACT_CORNERS ?= slow:SS:setup,hold fast:FF:hold
+ABSTRACT_CHECK := python3 scripts/compare_abstract.py
+abstract_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+ABSTRACT_ENV = DESIGN=$(TOP) PARTITION=prs_engine PARTITION_CLOCKS=clk TOP_NETLIST=$(TOP_B)/final/$(TOP).v \
+  PARTITION_NETLIST=$(TOP_ENGINE_VIEWS)/prs_engine.v TOP_SPEF=$(FLAT_DIR)/$(TOP).spef MACRO_LIBS='$(MACRO_LIBS)' \
+  SDC=constraints/$(TOP)_func.sdc
+
+define abstract_run
+	env $(ABSTRACT_ENV) MODEL=$(2) CORNER=$(1) CELL_LIBS='$(call abstract_libs,$(1))' \
+	  PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$(1).spef PARTITION_LIB=$(TOP_ENGINE_VIEWS)/prs_engine_$(1).lib \
+	  OUT=$(ABSTRACT_DIR)/$(2)_$(1).csv RESOLVED_SDC=$(ABSTRACT_DIR)/$(1)_resolved.sdc \
+	  $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/abstract_timing.tcl > $(ABSTRACT_DIR)/$(2)_$(1).log 2>&1 \
+	  || { tail -5 $(ABSTRACT_DIR)/$(2)_$(1).log; exit 1; }
+endef
+
+abstract_corner = $(word 1,$(subst :, ,$(1)))
+check-abstract-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
+	@mkdir -p $(ABSTRACT_DIR)
+	@rm -f $(ABSTRACT_DIR)/*.csv $(ABSTRACT_DIR)/*_resolved.sdc
+	@pids=""; $(foreach entry,$(ABSTRACT_CORNERS),\
+	  ( $(call abstract_run,$(call abstract_corner,$(entry)),view) && \
+	    $(call abstract_run,$(call abstract_corner,$(entry)),flat) ) & pids="$$pids $$!";) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	@$(ABSTRACT_CHECK) $(foreach entry,$(ABSTRACT_CORNERS),--corner $(word 2,$(subst :, ,$(entry))) \
+	  $(word 3,$(subst :, ,$(entry))) $(ABSTRACT_DIR)/flat_$(call abstract_corner,$(entry)).csv \
+	  $(ABSTRACT_DIR)/view_$(call abstract_corner,$(entry)).csv) > $(ABSTRACT_DIR)/$(TOP).log; \
+	  status=$$?; cat $(ABSTRACT_DIR)/$(TOP).log; exit $$status
+
+# TEST VIEW OF THE ABSTRACT CHECK
+# The small partition's view is generated here and committed, with a copy
+# whose early clock-to-output arc is 20 ps late. The timer takes the later of
+# the two arcs for setup, so that copy reads setup 20 ps short on the
+# partition's output, and the check must fail it.
+tests/cases/abstract_view_slow.lib: tests/cases/abstract_view.tcl $(FLAT_BAD)_partition.v $(FLAT_BAD)_partition.spef
+	env CELL_LIBS='$(FLAT_BAD_LIBS)' PARTITION_NETLIST=$(FLAT_BAD)_partition.v \
+	  PARTITION_SPEF=$(FLAT_BAD)_partition.spef OUT=$(abspath $@) \
+	  $(HIER_TIMER) -no_init -no_splash -exit tests/cases/abstract_view.tcl > $(CHECK_DIR)/abstract_view.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/abstract_view.log; exit 1; }
+	sed -i '1s|^/\* generated-by: .*\*/$$|/* Generated by make $@ from tests/cases/abstract_view.tcl. */|' $@
+	head -1 $@ | grep -q "^/\* Generated by make"
+
+tests/cases/abstract_view_bad.lib: tests/cases/abstract_view_slow.lib scripts/view_margins.py
+	python3 scripts/view_margins.py $< --setup 0 --hold 0 --early-output -20 --out $@
+
+# The check must pass the small partition's own view and fail the copy with
+# the 20 ps late arc, on that output's setup.
+ABSTRACT_TEST_ENV = DESIGN=flat_top PARTITION=flat_partition PARTITION_CLOCKS=clk \
+  TOP_NETLIST=$(FLAT_BAD)_top.v PARTITION_NETLIST=$(FLAT_BAD)_partition.v TOP_SPEF=$(FLAT_BAD)_top.spef \
+  PARTITION_SPEF=$(FLAT_BAD)_partition.spef MACRO_LIBS= CORNER=slow CELL_LIBS='$(FLAT_BAD_LIBS)' \
+  SDC=tests/cases/abstract.sdc
+
+test-abstract-timing: tests/cases/abstract_view_slow.lib tests/cases/abstract_view_bad.lib
+	@mkdir -p $(CHECK_DIR)/abstract
+	@for view in slow bad; do \
+	  env $(ABSTRACT_TEST_ENV) MODEL=view PARTITION_LIB=tests/cases/abstract_view_$$view.lib \
+	    OUT=$(CHECK_DIR)/abstract/view_$$view.csv RESOLVED_SDC=$(CHECK_DIR)/abstract/$${view}_resolved.sdc \
+	    $(HIER_TIMER) -no_init -no_splash -exit scripts/abstract_timing.tcl > $(CHECK_DIR)/abstract/view_$$view.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/abstract/view_$$view.log; exit 1; }; \
+	  env $(ABSTRACT_TEST_ENV) MODEL=flat OUT=$(CHECK_DIR)/abstract/flat_$$view.csv \
+	    RESOLVED_SDC=$(CHECK_DIR)/abstract/$${view}_resolved.sdc \
+	    $(HIER_TIMER) -no_init -no_splash -exit scripts/abstract_timing.tcl > $(CHECK_DIR)/abstract/flat_$$view.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/abstract/flat_$$view.log; exit 1; }; \
+	done
+	@$(ABSTRACT_CHECK) --corner SS setup,hold $(CHECK_DIR)/abstract/flat_slow.csv $(CHECK_DIR)/abstract/view_slow.csv \
+	  > $(CHECK_DIR)/abstract/good.log || { cat $(CHECK_DIR)/abstract/good.log; echo "compare_abstract failed the good view"; exit 1; }
+	@if $(ABSTRACT_CHECK) --corner SS setup,hold $(CHECK_DIR)/abstract/flat_bad.csv $(CHECK_DIR)/abstract/view_bad.csv \
+	  > $(CHECK_DIR)/abstract/bad.log; then \
+	  echo "compare_abstract passed a bad view"; exit 1; \
+	fi
+	@grep -q "compare_abstract: FAIL SS u1 q setup: .*, -20\.[0-9] ps" $(CHECK_DIR)/abstract/bad.log \
+	  || { cat $(CHECK_DIR)/abstract/bad.log; exit 1; }
+	@echo "compare_abstract passes the good view and fails the bad one as it should"
+
 # CELL ORIGINS
 # The routed top's cells by origin, from the names that the layout scripts
 # and the repair commands give to the cells they add.
@@ -275,13 +363,13 @@ test-group-skew: $(BUILD)/prs_engine/views/done.sha
 # ALL CHECKS
 checks-$(DESIGN): scan-shift-$(DESIGN) xprop-$(DESIGN) cell-shares-$(DESIGN) utilization-$(DESIGN)
 checks-$(TOP): scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) channels-$(TOP) \
-  scan-map-$(TOP) flat-timing-$(TOP) check-liberty-$(TOP) cells-$(TOP)
+  scan-map-$(TOP) flat-timing-$(TOP) check-liberty-$(TOP) check-abstract-$(TOP) cells-$(TOP)
 test-checks: test-scan-shift test-xprop test-cell-shares test-floorplan-targets test-scan-map \
-  test-flat-timing test-group-skew test-liberty-ports test-cell-origins
+  test-flat-timing test-group-skew test-liberty-ports test-cell-origins test-abstract-timing
 
 .PHONY: cell-models scan-shift-$(DESIGN) scan-shift-$(TOP) test-scan-shift xprop-$(DESIGN) xprop-$(TOP) \
   xprop-netlist-$(TOP) test-xprop \
   cell-shares-$(DESIGN) cell-shares-$(TOP) test-cell-shares utilization-$(DESIGN) channels-$(TOP) \
-  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) test-flat-timing check-liberty-$(TOP) test-liberty-ports cells-$(TOP) test-cell-origins \
+  test-floorplan-targets scan-map-$(TOP) test-scan-map flat-timing-$(TOP) test-flat-timing check-liberty-$(TOP) test-liberty-ports check-abstract-$(TOP) test-abstract-timing cells-$(TOP) test-cell-origins \
   checks-$(DESIGN) \
   checks-$(TOP) test-checks

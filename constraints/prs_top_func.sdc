@@ -22,8 +22,12 @@ if {![info exists ::scan_free] || !$::scan_free} {
   # With scan_en at 0 no flop takes its scan input, and shift and capture
   # time these ports on their group's scan clock. Here they keep only a bound,
   # as any input that no functional clock times must: the shift period less
-  # the 2.0 ns scan budget.
-  set_max_delay 3000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # the 2.0 ns scan budget. The bound counts the clock latency at both ends,
+  # as a register path does, because a partition's timing view gives its
+  # checks against its clock pin: with the latency left out, the view would
+  # read the bound some 170 ps looser at SS than flat timing does (runs,
+  # Partition abstract).
+  set_max_delay 3000 -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 

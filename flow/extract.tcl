@@ -1,8 +1,9 @@
 set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 
-# FINAL LAYOUT
-# The partitions are abstracts here, so the SPEF ends at their pins.
+# PARASITICS OF A FINAL LAYOUT, AS SIGN-OFF EXTRACTS THEM
+# For the partition the SPEF ends at its ports; for the top the partitions
+# are abstracts, so it ends at their pins.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set final_dir $::env(BUILD_DIR)/final
-set rules $platform/rcx_patterns.rules
 
 # VIEW CONSTRAINTS
 # The timing model would count the driving cell of the clock port into
@@ -36,12 +35,7 @@ if {$corner eq ""} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$design.lef
   file copy -force $final_dir/$design.v $result_dir/$design.v
 
-  # The kit has one set of extraction rules, so every corner's SPEF is the
-  # same extraction under its own name.
-  extract_parasitics -ext_model_file $rules
-  foreach name {slow typical fast} {
-    write_spef $result_dir/${design}_$name.spef
-  }
+  # The parasitics come from the extraction step before this session.
   write_sdc -digits 3 $result_dir/$design.sdc
 } else {
   # TIMING VIEW
@@ -54,6 +48,7 @@ if {$corner eq ""} {
   set_propagated_clock [all_clocks]
   read_spef $result_dir/${design}_$corner.spef
 
+  # The model as the timer writes it; the make rule gives it its margins.
   write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $result_dir/${design}_$corner.lib
+    $result_dir/${design}_${corner}_model.lib
 }

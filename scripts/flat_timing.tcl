@@ -27,6 +27,23 @@ foreach instance $partitions {
 # pin is then not annotated, and the buffer drives the port load alone.
 read_spef $::env(TOP_SPEF)
 
+# Every driver whose net the SPEF files cover must have its whole net: a net
+# that crosses a partition's edge takes wires from both files.
+proc check_annotation {file} {
+  report_parasitic_annotation > $file
+  set text [read [set handle [open $file]]]
+  close $handle
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    puts "flat_timing: FAIL no count of partially unannotated drivers in $file"
+    exit 1
+  }
+  if {$partial > 0} {
+    puts "flat_timing: FAIL $partial drivers have only part of their net's parasitics ($file)"
+    exit 1
+  }
+}
+check_annotation $::env(REPORT).annotation
+
 # CONSTRAINTS
 # The port budgets are taken against the mean arrival of the routed clock
 # tree, which now includes the partitions' own registers.
