@@ -270,12 +270,13 @@ ABSTRACT_ENV = DESIGN=$(TOP) PARTITION=prs_engine PARTITION_CLOCKS=clk TOP_NETLI
   PARTITION_NETLIST=$(TOP_ENGINE_VIEWS)/prs_engine.v TOP_SPEF=$(FLAT_DIR)/$(TOP).spef MACRO_LIBS='$(MACRO_LIBS)' \
   SDC=constraints/$(TOP)_func.sdc
 
+# abstract_run: corner, model, folder, more environment
 define abstract_run
-	env $(ABSTRACT_ENV) MODEL=$(2) CORNER=$(1) CELL_LIBS='$(call abstract_libs,$(1))' \
+	env $(ABSTRACT_ENV) MODEL=$(2) CORNER=$(1) CELL_LIBS='$(call abstract_libs,$(1))' $(4) \
 	  PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$(1).spef PARTITION_LIB=$(TOP_ENGINE_VIEWS)/prs_engine_$(1).lib \
-	  OUT=$(ABSTRACT_DIR)/$(2)_$(1).csv RESOLVED_SDC=$(ABSTRACT_DIR)/$(1)_resolved.sdc \
-	  $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/abstract_timing.tcl > $(ABSTRACT_DIR)/$(2)_$(1).log 2>&1 \
-	  || { tail -5 $(ABSTRACT_DIR)/$(2)_$(1).log; exit 1; }
+	  OUT=$(3)/$(2)_$(1).csv RESOLVED_SDC=$(3)/$(1)_resolved.sdc \
+	  $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/abstract_timing.tcl > $(3)/$(2)_$(1).log 2>&1 \
+	  || { tail -5 $(3)/$(2)_$(1).log; exit 1; }
 endef
 
 abstract_corner = $(word 1,$(subst :, ,$(1)))
@@ -283,8 +284,8 @@ check-abstract-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	@mkdir -p $(ABSTRACT_DIR)
 	@rm -f $(ABSTRACT_DIR)/*.csv $(ABSTRACT_DIR)/*_resolved.sdc
 	@pids=""; $(foreach entry,$(ABSTRACT_CORNERS),\
-	  ( $(call abstract_run,$(call abstract_corner,$(entry)),view) && \
-	    $(call abstract_run,$(call abstract_corner,$(entry)),flat) ) & pids="$$pids $$!";) \
+	  ( $(call abstract_run,$(call abstract_corner,$(entry)),view,$(ABSTRACT_DIR)) && \
+	    $(call abstract_run,$(call abstract_corner,$(entry)),flat,$(ABSTRACT_DIR)) ) & pids="$$pids $$!";) \
 	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(ABSTRACT_CHECK) $(foreach entry,$(ABSTRACT_CORNERS),--corner $(word 2,$(subst :, ,$(entry))) \
 	  $(word 3,$(subst :, ,$(entry))) $(ABSTRACT_DIR)/flat_$(call abstract_corner,$(entry)).csv \
@@ -292,6 +293,16 @@ check-abstract-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	  status=$$?; cat $(ABSTRACT_DIR)/$(TOP).log; exit $$status
 
 # TEST VIEW OF THE ABSTRACT CHECK
+# The worst path through each output group of u_engine0 in both models, split
+# where it enters and leaves the partition (runs, Partition abstract).
+ABSTRACT_TRACE := u_engine0 res_data res_valid tbl_done tbl_ready crd_return
+trace-abstract-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
+	@mkdir -p $(ABSTRACT_DIR)/trace
+	@$(foreach corner,slow fast,$(foreach model,view flat,\
+	  $(call abstract_run,$(corner),$(model),$(ABSTRACT_DIR)/trace,TRACE='$(ABSTRACT_TRACE)');))
+	@python3 scripts/abstract_parts.py --corner SS $(ABSTRACT_DIR)/trace/flat_slow.csv $(ABSTRACT_DIR)/trace/view_slow.csv \
+	  --corner FF $(ABSTRACT_DIR)/trace/flat_fast.csv $(ABSTRACT_DIR)/trace/view_fast.csv | tee $(ABSTRACT_DIR)/trace/parts.txt
+
 # The small partition's view is generated here and committed, with a copy
 # whose early clock-to-output arc is 20 ps late. The timer takes the later of
 # the two arcs for setup, so that copy reads setup 20 ps short on the

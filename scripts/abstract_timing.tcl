@@ -121,36 +121,46 @@ if {[info exists ::env(TRACE)] && $::env(TRACE) ne ""} {
   foreach group [lrange $::env(TRACE) 1 end] {
     set pins [get_pins "$name/$group $name/$group\\\[*\\\]"]
     foreach side {max min} check {setup hold} {
-      set end [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
-      if {$end eq ""} {
-        puts "abstract_timing: FAIL no $check path through $name/$group"
+      # The launch side of the worst path, clock tree included, as the
+      # timer reports it.
+      set file $::env(OUT).path
+      report_checks -through $pins -path_delay $side -format full_clock_expanded -digits 3 > $file
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set leaf ""
+      set inside ""
+      set last ""
+      set required ""
+      set slack ""
+      foreach line [split $text "\n"] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+data required time} $line -> value]} {
+          set required $value
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} {
+          set slack $value
+        } elseif {$required eq "" && $last ne "data arrival" &&
+                  [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\(} $line -> time pin]} {
+          if {[string match "$name/*" $pin]} {
+            if {$model eq "flat" || [regexp "^$name/$group" $pin]} {
+              set inside $pin
+              set inside_time $time
+            }
+          } elseif {$inside eq ""} {
+            set leaf $pin
+            set leaf_time $time
+          }
+          set end_pin $pin
+          set end_time $time
+        } elseif {[string match "*data arrival time*" $line]} {
+          set last "data arrival"
+        }
+      }
+      if {$leaf eq "" || $inside eq "" || $required eq "" || $slack eq ""} {
+        puts "abstract_timing: FAIL can't split the $check path through $name/$group ($file)"
         exit 1
       }
-      set leaf ""
-      set leaf_time ""
-      set inside ""
-      set inside_time ""
-      set last ""
-      foreach point [get_property $end points] {
-        set pin [get_full_name [get_property $point pin]]
-        set time [get_property $point arrival]
-        if {[string match "$name/*" $pin]} {
-          if {$model eq "view" && [regexp "^$name/$group" $pin]} {
-            set inside $pin
-            set inside_time $time
-          } elseif {$model eq "flat"} {
-            set inside $pin
-            set inside_time $time
-          }
-        } elseif {$inside eq ""} {
-          set leaf $pin
-          set leaf_time $time
-        }
-        set last $pin
-        set last_time $time
-      }
-      puts $out [format "%s,%s,%.2f,%.2f,%.2f,%.2f,%.2f,%s,%s,%s" $group $check [get_property $end slack] \
-        $leaf_time $inside_time $last_time [get_property $end required] $leaf $inside $last]
+      puts $out [format "%s,%s,%.2f,%.2f,%.2f,%.2f,%.2f,%s,%s,%s" $group $check $slack \
+        $leaf_time $inside_time $end_time $required $leaf $inside $end_pin]
     }
   }
   close $out

@@ -70,10 +70,10 @@ reason = "with scan_en at 0 no flop takes its scan input, so the chain inputs ca
 
 [[crossing]]
 scheme = "other"
-from = ["u_ctrl.u_port.*"]
+from = ["u_ctrl.u_port.*", "u_cfg_reset.u_sync.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "a chain's last flop drives its scan_out port, which the test controller reads only in shift"
+reason = "a chain's last flop drives its scan_out port, which the test controller reads only in shift; the chains are stitched by location, so a control-port flop or the control reset's second synchronizer stage may end one"
 
 [[crossing]]
 scheme = "reset"
