@@ -53,7 +53,23 @@ repository.
      -
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same parasitics under each corner's name.
+level hold the same parasitics under each corner's name. Both levels'
+SPEF files are extracted from the final DEF as sign-off extracts them, with
+the kit's cut resistances.
+
+The partition's timing views are its timing abstract: the block model
+through which the top's sign-off times all eight partitions. They are
+written one corner a session from the layout flow's constraints, that is
+the functional clock with the test pins free (``scan_en`` timed as an input,
+the chains at the functional period), so they also carry the scan paths
+that the top's shift and capture sign-off reads through them. They hold no
+``set_driving_cell``, so the clock-to-output arcs start from a clean ramp at
+the clock pin, and every delay arc is underated for the reader's derates.
+Last, each view gets model margins: input setup and hold constraints 1.0 ps
+larger, early clock-to-output arcs 2.0 ps faster. Timed in the top in
+functional mode against flat timing of the same layout, every pin group of
+every engine is 0.3 to 1.9 ps pessimistic for setup and for hold at SS, FF
+and TT (own check ``check-abstract-prs_top``; runs, Partition abstract).
 
 The timing views model functional mode only. Shift and capture are given to
 the chip as budgets: every port is held to 2.0 ns on its group's scan clock
@@ -518,7 +534,7 @@ These points are open or checked only in part:
 - **LVS by tracing.** The kit has no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device, and at the top
   it traced the partitions to their pins without checking inside them.
-- **Partition timing views.** The partition's views take the router's
-  extraction, up to 11 ps from sign-off's, and its output arcs read 10 to
-  47 ps optimistic for hold against flat timing (runs, Top hand-off views).
-  The top's own views and the flat timing are not affected.
+- **Partition abstract in test modes.** The partition's views are held to
+  flat timing in functional mode only (runs, Partition abstract). The top's
+  shift and capture sign-off reads the same views, and the project's flat
+  timing in shift and capture stands beside it.

@@ -366,6 +366,28 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `partition-abstract`_ (every pin group within 1.9 ps, all pessimistic)
+     - prs_engine views in prs_top
+     - e81cced
+     - partition views against flat timing at SS, FF and TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `partition-abstract`_ (quick sign-off of the rebuilt top)
+     - prs_top
+     - e81cced
+     - sign-off slack, electrical and crossings
+     - 0 (setup slack +4.7, header input)
+     - 0
+     - +5.3 at FF
+     - n/a
+     - not run
+     - 42,550 routed with taps
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -393,3 +415,4 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _top-cells: top-cells.rst
 .. _release: release.rst
 .. _top-views: top-views.rst
+.. _partition-abstract: partition-abstract.rst

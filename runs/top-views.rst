@@ -83,6 +83,12 @@ of it fail as well.
 Partition view against flat timing
 ----------------------------------
 
+*Superseded by runs, Partition abstract.* The flat timing of this
+comparison ran in sta 3.1.0, which kept only one side's wires on every net
+that crosses a partition's edge. Most of the gap below is that loss, not the
+views; the views of release 1.0 came within 1.0 ps of flat timing once the
+flat top kept the top's wires too. The section stands as it was run.
+
 Once, for the record, the partition's views (``prs_engine_slow.lib`` and
 ``prs_engine_fast.lib``) were timed in the top against the top's flat timing
 through ``u_engine0``, both in functional mode on the same top SPEF, taking the
