@@ -65,7 +65,7 @@ run marked planned has not run yet.
        delays stay within 50 ps at SS and FF. The shift edges then stay
        1.2 ns apart. In func the spread between groups 0 and 3 is held
        under 30 ps.
-     - sign-off clocks check in func (port skew), a script of our own for
+     - sign-off clocks check in func (port skew), the project's own script for
        the group insertion spread and the adjacent-edge spacing at SS and
        FF, and the hold-buffer share script. On the routed top of release 1.0
        (make signoff, 67a5e34) the spread between groups is 7.8 ps at SS and

@@ -56,7 +56,7 @@ pass. Shorter stacks and early misses cost fewer passes.
 
 A pass takes six cycles from issue to reissue, and a context waits behind the
 others for its next pass. An engine therefore issues every cycle only while at
-least six of its contexts are ready. We size the contexts with Little's law:
+least six of its contexts are ready. The contexts are sized with Little's law:
 
 - Round-robin dispatch gives each engine one header every eight cycles at
   full rate.
@@ -176,13 +176,13 @@ P3 carries the known critical path: SRAM clock to output, a 4:1 bank mux on
        OCV
      - 673
 
-The bank mux gathers data from two logic channels. We place the two bank
+The bank mux gathers data from two logic channels. The plan places the two bank
 pairs in the middle of the partition's outer edge and the window pairs at its
 ends, which puts the bank channels about 46 um apart instead of over 100 um.
 
 The table path must be within 5% of the period (47 ps of negative slack at
 most) in placed timing at SS before the flow goes further. All six stages are
-in use, so no stage is spare. If P3 misses, we take the fallback, in which P3
+in use, so no stage is spare. If P3 misses, the fallback applies, in which P3
 registers the two tag-equal bits and both slots' actions and P4 takes the hit
 select (slot 0 first) together with the decide logic. The pass stays six
 cycles long and throughput is unchanged.
@@ -220,7 +220,7 @@ else, and its write mask is held at all ones.
 
 The kit's simulation models cannot be used. The register file's model has the
 pins of a single-port memory, which do not match its LEF, and the 256x64
-model ORs the write data into the stored word. We write a model for each
+model ORs the write data into the stored word. The project has a model for each
 macro, with the LEF's pin names and under the macro's own name. A write
 replaces the whole word. Read data is valid in the cycle after an enabled read
 and unknown otherwise. Every macro sits behind a wrapper in ``rtl/``, and the
@@ -326,8 +326,8 @@ their own, placed beside the group 1 mux, and their insertion delay in test
 is held to the same bounds as the groups'. The partition has one clock port,
 ``clk``, in every mode.
 
-The four phases come from the chip's test controller, one port each. We do
-not derive them inside the block from one shift clock. ASAP7 cell delay at
+The four phases come from the chip's test controller, one port each. The
+block does not derive them inside the block from one shift clock. ASAP7 cell delay at
 SS is about twice that at FF, so a delay line that gives 1.0 ns steps at FF
 gives 2.0 ns at SS, and three steps no longer fit a 5.0 ns period.
 
@@ -362,7 +362,7 @@ mean arrival over all of the clock's port registers. The header registers
 (290) sit in group 0 and the result registers (90) in group 3, so the result
 registers lie at 290 / 380 = 76% of the group 0 to 3 spread from the mean. At
 a spread of 50 ps that is 38 ps, which leaves 9 ps for the skew among the
-result registers. We therefore balance the func tree so that the spread
+result registers. The func tree is therefore balanced so that the spread
 between groups 0 and 3 stays under 30 ps, which leaves 24 ps.
 
 Clock gates are ``ICGx1`` behind the ``prs_clock_gate`` wrapper. They gate
@@ -614,7 +614,7 @@ on M4 and M6. The busiest cut is between columns 2 and 3:
 
 M4 has 20.8 tracks per um (48 nm pitch) and M6 has 15.6 (64 nm pitch), 36.5
 tracks per um together. At 70% use, leaving the rest for power straps and
-detours, the cut needs 680 / (0.7 x 36.5) = 27 um. To that we add a landing
+detours, the cut needs 680 / (0.7 x 36.5) = 27 um. To that comes a landing
 band of 5 um along each row's pin edge, where the partitions' M5 pins turn
 into the column stages and no through route is planned, and 11 um of cell
 rows for the column stages, the clock muxes, ``prs_ctrl`` and the repeaters
@@ -720,7 +720,7 @@ Partition ports
 Every functional port of the partition runs between a column-stage flop in
 the spine and a port register at the partition edge. The top's tree balances
 its column stages against the partition's port registers, taking the
-partition's insertion delay from its timing abstract, and we allow the same
+partition's insertion delay from its timing abstract, and allows the same
 47 ps between them as at the top's ports. That leaves 941 - 28 - 47 = 866 ps
 of each cycle to share between the two sides.
 
@@ -779,7 +779,7 @@ run takes as the top's sources.
 
 The target is 3% per rail at 1.25 times the peak functional load. Static drop
 is linear in current, so at the workload's own power the limit is 3 / 1.25 =
-2.4%. The drops of the two levels add, and we split the 2.4% as follows:
+2.4%. The drops of the two levels add, and the 2.4% is split as follows:
 
 - 0.6% for the partition. It is fed over all of its M6 straps and should
   drop about half of that at its estimated 2.6 W/mm2.

@@ -3,7 +3,7 @@ First synthesis and the number of contexts
 
 The partition was synthesized at the slow corner (RVT and LVT cells, both
 SRAM views) with the core clock at 941 ps, once for each allowed value of
-``NUM_CONTEXTS`` that we tried. The cell count grows by about 220 cells a
+``NUM_CONTEXTS`` that was tried. The cell count grows by about 220 cells a
 context, almost all of it context state.
 
 .. list-table::
@@ -27,7 +27,7 @@ context, almost all of it context state.
 
 The specification plans 22,000 cells a partition. No allowed value comes near
 it, and 32 comes nearest, so ``NUM_CONTEXTS`` is set to 32 in the parameter
-file. We did not add logic to reach the estimate. At 32 contexts the
+file. No logic was added to reach the estimate. At 32 contexts the
 partition needs 4,202 scan flops, more than 16 chains of 250 can hold, so it
 carries 20 chains.
 

@@ -3,7 +3,7 @@ Release runs
 
 ``signoff run --release`` applies the release bars: the mutant score counts
 the design's own bench alone, the project's planted faults apply, and an
-item on the pending list fails instead of standing open. We ran it at each
+item on the pending list fails instead of standing open. It ran at each
 level on the routed databases of the release, each with its own output
 folder.
 

@@ -96,11 +96,11 @@ and take about ten buffers a net.
 Planned chains
 --------------
 
-We tried to plan the broadcast instead of leaving it to the repair. Before
+Planning the broadcast instead of leaving it to the repair was tried. Before
 global placement each net from the ingress or the control port to three or
 four columns became a chain of BUFx4 along the spine, one buffer at each
 column but the last on its side of the driver, held in place through global
-placement (363 nets, 1,014 buffers). We also tried the placer without its
+placement (363 nets, 1,014 buffers). The placer was also tried without its
 kept repair (``-keep_resize_below_overflow 0``), with and without the
 chains. All builds share the clock tree settings of 21fb16d; figures are the flow's
 own timer after routing, SS, func.
