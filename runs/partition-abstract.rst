@@ -129,8 +129,9 @@ What the parts show, in order of size:
    in the flat top. Every top clock leaf that feeds a partition and every
    partition output lost its top wire, so flat timing had the partition's
    clock 2.4 to 2.9 ps early at SS and its outputs driving their pin loads
-   alone: ``u_engine0/port_buffer_351`` drove 0.5 fF flat against 1.1 fF
-   through the view. That is the whole of the gap of release 1.0, and it made
+   alone: on the top of commit 6b08c5b, ``u_engine0/port_buffer_351``
+   (``res_valid``) drove 0.5 fF flat against 1.1 fF through the view, and
+   the top's clock leaf into ``u_engine0`` 6.3 fF against 14.5 fF. That is the whole of the gap of release 1.0, and it made
    flat timing optimistic for setup, and for hold on every path into a
    partition, by the same amounts. The router's timer joins the two files
    and finds no driver partially annotated (R2). Flat timing and this check
