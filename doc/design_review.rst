@@ -67,12 +67,12 @@ run marked planned has not run yet.
        under 30 ps.
      - sign-off clocks check in func (port skew), the project's own script for
        the group insertion spread and the adjacent-edge spacing at SS and
-       FF, and the hold-buffer share script. On the routed top of release 1.0
-       (make signoff, 67a5e34) the spread between groups is 7.8 ps at SS and
-       7.3 ps at FF in func (40.6 and 14.3 ps in test), adjacent shift edges
-       lie 1.176 ns apart at SS and 1.206 ns at FF, port registers sit
-       within 14.0 ps of the mean, and hold buffers are 3.3% of the top's
-       cell area (runs, Top sign-off). Passes.
+       FF, and the hold-buffer share script. On the routed top of release 1.1
+       (make signoff, 3a7d1e1) the spread between groups is 15.7 ps at SS
+       and 5.1 ps at FF in func (29.0 and 15.3 ps in test), adjacent shift
+       edges lie 1.171 ns apart at SS and 1.206 ns at FF, port registers sit
+       within 14.4 ps of the mean in func and 18.3 ps in capture, and hold
+       buffers are 3.1% of the top's cell area (runs, Release 1.1). Passes.
    * - 5
      - ``scan_en`` was held constant in every mode, so its change was never
        timed. On the last shift period group 3 shifts at 3.75 ns, and at

@@ -112,9 +112,9 @@ routing must not cross the outline.
      - 0
      -
 
-On the routed top the header pins lie between 80.5 and 136.0 um up the west
-edge and the result pins between 93.2 and 118.1 um up the east edge, both
-about the middle of the spine (make signoff, 67a5e34). On the south edge
+On the routed top the header pins lie between 80.7 and 136.2 um up the west
+edge and the result pins between 96.8 and 120.6 um up the east edge, both
+about the middle of the spine (make signoff, 3a7d1e1). On the south edge
 ``clk`` sits near the middle, at x = 338.8 um. The control port, ``cfg_clk``
 and ``cfg_rst_n`` lie just west of it, and ``rst_n``, ``scan_mode`` and
 ``scan_en`` just east of it. The 60 chain inputs, 60 chain outputs and the
@@ -175,41 +175,42 @@ pin, at the registers on that clock's port paths. Every port budget (see
      - Run
    * - ``clk``
      - func
-     - 0.535
-     - 0.317
-     - make signoff, 67a5e34
+     - 0.539
+     - 0.320
+     - make signoff, 3a7d1e1
    * - ``cfg_clk``
      - func
-     - 0.280
-     - 0.151
-     - make signoff, 67a5e34
+     - 0.279
+     - 0.149
+     - make signoff, 3a7d1e1
    * - ``scan_clk[0]``
      - shift and capture
-     - 0.586
-     - 0.334
-     - make signoff, 67a5e34
+     - 0.608
+     - 0.349
+     - make signoff, 3a7d1e1
    * - ``scan_clk[1]``
      - shift and capture
-     - 0.623
+     - 0.617
      - 0.339
-     - make signoff, 67a5e34
+     - make signoff, 3a7d1e1
    * - ``scan_clk[2]``
      - shift and capture
-     - 0.590
-     - 0.334
-     - make signoff, 67a5e34
+     - 0.619
+     - 0.351
+     - make signoff, 3a7d1e1
    * - ``scan_clk[3]``
      - shift and capture
-     - 0.607
-     - 0.347
-     - make signoff, 67a5e34
+     - 0.592
+     - 0.337
+     - make signoff, 3a7d1e1
 
-No port register of ``clk`` is further than 14.0 ps from the mean, against a
-bound of 47 ps (make signoff, 67a5e34). Over all of the top's flops, the four groups'
-mean insertion delays of ``clk`` lie within 7.8 ps of each other at SS (455.0
-to 462.8 ps) and 7.3 ps at FF (280.7 to 288.0 ps). In test the four scan
-clocks agree within 40.6 ps at SS and 14.3 ps at FF. The bound is 50 ps in
-both (group skew check, make signoff, 67a5e34).
+No port register of ``clk`` is further than 14.4 ps from the mean in func,
+and none of a scan clock further than 18.3 ps in capture, against a bound of
+47 ps (make signoff, 3a7d1e1). Over all of the top's flops, the four groups'
+mean insertion delays of ``clk`` lie within 15.7 ps of each other at SS
+(457.7 to 473.4 ps) and 5.1 ps at FF (288.8 to 293.8 ps). In test the four
+scan clocks agree within 29.0 ps at SS and 15.3 ps at FF. The bound is 50 ps
+in both (group skew check, make signoff, 3a7d1e1).
 
 The chip's clock tree must treat the ``clk`` pin as a sink that already has
 the insertion delay above, so that the chip's flops at the header and result
@@ -299,14 +300,14 @@ flops may switch on one edge, so the groups shift on four phases of the
      - 29.2%
 
 The chain lengths and group sizes are those of the routed top (make
-signoff, 67a5e34). No chain exceeds 250 flops and no group holds more than
+signoff, 3a7d1e1). No chain exceeds 250 flops and no group holds more than
 30% of the 41,709 scan flops.
 
 Adjacent group edges must stay at least 1.0 ns apart inside the block at
 both corners. With the four phases ideal at the pins, the closest pair is
-1.176 ns apart at SS and 1.206 ns at FF (group skew check, make signoff,
-67a5e34). Any skew between the four ``scan_clk`` pins, as the chip delivers
-them, comes off this spacing, so it must stay under 176 ps at SS and 206 ps
+1.171 ns apart at SS and 1.206 ns at FF (group skew check, make signoff,
+3a7d1e1). Any skew between the four ``scan_clk`` pins, as the chip delivers
+them, comes off this spacing, so it must stay under 171 ps at SS and 206 ps
 at FF. The test
 controller drives the four phases from their own ports.
 
@@ -326,7 +327,7 @@ pattern runs as follows:
 5. Shift the result out, overlapped with the next pattern in.
 
 The scan shift simulation runs this sequence through every chain of the
-routed top and passes (make signoff, 67a5e34).
+routed top and passes (make signoff, 3a7d1e1).
 
 ``make scan-map-prs_top`` writes the chain and stagger-group map for the
 chip's test controller into ``build/prs_top/scan_map/``. It reads the routed
@@ -343,15 +344,15 @@ corners. ``scan_map.txt`` has four sections:
 - FLOP ORDER, the flops of each chain from ``scan_in`` to ``scan_out``,
   numbered from 0. A partition's flop is named ``instance/flop``.
 
-On the routed top (make signoff, 67a5e34) its GROUPS section reads::
+On the routed top (make signoff, 3a7d1e1) its GROUPS section reads::
 
     GROUPS (shift period 5.00 ns, insertion delay in ns from the clock port, mean and first to last flop)
     group  clock port   offset_ns  chains  flops  share_pct             slow_insertion             fast_insertion
-        0  scan_clk[0]       0.00      60  10551       25.3    0.527 (0.501-0.547)    0.311 (0.296-0.323)
-        1  scan_clk[1]       1.25      60   9682       23.2    0.567 (0.544-0.585)    0.318 (0.304-0.332)
-        2  scan_clk[2]       2.50      60   9293       22.3    0.535 (0.516-0.550)    0.313 (0.298-0.324)
-        3  scan_clk[3]       3.75      60  12183       29.2    0.551 (0.523-0.576)    0.325 (0.308-0.341)
-    Closest edges of adjacent groups at the slow corner: 1.176 ns
+        0  scan_clk[0]       0.00      60  10551       25.3    0.548 (0.517-0.570)    0.325 (0.311-0.339)
+        1  scan_clk[1]       1.25      60   9682       23.2    0.562 (0.541-0.578)    0.318 (0.305-0.329)
+        2  scan_clk[2]       2.50      60   9293       22.3    0.564 (0.540-0.582)    0.331 (0.315-0.343)
+        3  scan_clk[3]       3.75      60  12183       29.2    0.535 (0.503-0.560)    0.315 (0.299-0.330)
+    Closest edges of adjacent groups at the slow corner: 1.171 ns
     Closest edges of adjacent groups at the fast corner: 1.206 ns
 
 ``scan_map.csv`` holds one row per scan flop, 41,709 rows, with the columns
@@ -453,32 +454,32 @@ and VSS carry the same current.
      - Run
    * - Block power (estimate)
      - 220.2 mW
-     - 40.2 mW
-     - make signoff, 67a5e34
+     - 40.3 mW
+     - make signoff, 3a7d1e1
    * - of which the eight partitions (estimate)
      - 203.2 mW
      - 31.0 mW
-     - make signoff, 67a5e34
+     - make signoff, 3a7d1e1
    * - of which SRAMs, at the specification's figures
      - 160 mW
      - 6.4 mW
      - specification
    * - Current per rail at 0.70 V (estimate)
      - 315 mA
-     - 57.4 mA
-     - make signoff, 67a5e34
+     - 57.6 mA
+     - make signoff, 3a7d1e1
    * - Top static drop, VDD / VSS, limit 1.8% (estimate)
-     - 0.74% / 0.66%
-     - 0.32% / 0.27%
-     - make signoff, 67a5e34
+     - 0.73% / 0.64%
+     - 0.31% / 0.26%
+     - make signoff, 3a7d1e1
    * - Partition static drop, VDD / VSS, limit 0.6% (estimate)
      - 0.50% / 0.56%
      - 0.12% / 0.10%
-     - make signoff, 67a5e34
+     - make signoff, 3a7d1e1
    * - Sum of the two levels, VDD / VSS, limit 2.4% (estimate)
-     - 1.24% / 1.22%
-     - 0.44% / 0.37%
-     - make signoff, 67a5e34
+     - 1.23% / 1.20%
+     - 0.43% / 0.36%
+     - make signoff, 3a7d1e1
 
 The current per rail is the block power over 0.70 V, about 12 mA a bump on
 average in func. The sums add each level's worst point, which need not lie
@@ -499,7 +500,7 @@ and are estimates:
   typical view at SS, TT and FF with a 10% derate each way. The worst setup
   slack of these paths in func at SS is +93.8 ps into a window register
   file's read enable, and +113.1 ps from a table bank's read data (make
-  signoff, 67a5e34).
+  signoff, 3a7d1e1).
 
 The block's port timing passes through no SRAM, apart from ``scan_en``,
 which reaches the SRAM enables directly (Interface, Engine ports).
@@ -507,9 +508,9 @@ which reaches the SRAM enables directly (Interface, Engine ports).
 Open items
 ----------
 
-The block is not signed off. The run of record (make signoff, 67a5e34) gave
-SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, and the top's
-release run ends SIGNOFF FAIL on the same single row (runs, Release runs).
+The block is not signed off. The run of record of release 1.1 (make
+signoff, 3a7d1e1) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for
+the top, and the top's release run ends SIGNOFF FAIL on the same single row (runs, Release 1.1).
 These points are open or checked only in part:
 
 - **Crossings in capture.** In capture the crossings check takes
@@ -518,19 +519,21 @@ These points are open or checked only in part:
   pending list as a fault of the check. In its place, sign-off's timing of
   capture finds every register clock pin on one of the four scan clocks, no
   unconstrained endpoint and every path between the scan clocks timed, with
-  +1,646.1 ps of setup at SS and +8.3 ps of hold at FF, and the project's
+  +1,498.5 ps of setup at SS and +5.3 ps of hold at FF, and the project's
   flat timing across both levels passes in capture at SS and FF (make
-  signoff, 67a5e34). The crossings check passes in func.
+  signoff, 3a7d1e1). The crossings check passes in func.
 - **Header interface margin.** The worst setup path of the block is a header
-  input into its port register (``hdr_data[79]`` into
-  ``u_ingress.port_data[111]``), +20.4 ps at SS in func, and the worst hold
-  path is a header input too, +7.8 ps at FF (make signoff, 67a5e34). The
-  header source must keep to the 612 ps budget, and the chip's ``clk`` at the
-  header source must stay within those margins of the block's 0.535 ns
-  (SS) and 0.317 ns (FF) insertion delay.
+  input into its port register (``hdr_data[104]`` into
+  ``u_ingress.port_data[136]``), +4.7 ps at SS in func, and the worst hold
+  path is a header input too (``hdr_data[95]`` into
+  ``u_ingress.port_data[127]``), +8.5 ps at FF in func and +5.3 ps in shift
+  and capture (make signoff, 3a7d1e1). The header source must keep to the
+  612 ps budget, and the chip's ``clk`` at the header source must stay
+  within those margins of the block's 0.539 ns (SS) and 0.320 ns (FF)
+  insertion delay.
 - **DRC on a sample.** The DRC deck ran on 308 of the die's 1,540 windows
   and found nothing beyond the rules that stock blocks break too (make
-  signoff, 67a5e34). The other windows were not checked.
+  signoff, 3a7d1e1). The other windows were not checked.
 - **LVS by tracing.** The kit has no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device, and at the top
   it traced the partitions to their pins without checking inside them.

@@ -388,6 +388,39 @@ The RTL freeze and the top outline that goes with it are recorded in
      - not run
      - 42,550 routed with taps
      - n/a
+   * - `release-1.1`_ (make signoff, SIGNOFF PASS)
+     - prs_engine
+     - 3a7d1e1
+     - sign-off from a clean checkout
+     - 0 (setup slack +50.6)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,188 synthesized
+     - 12,696 um2 die
+   * - `release-1.1`_ (make signoff, SIGNOFF OPEN on crossings)
+     - prs_top
+     - 3a7d1e1
+     - sign-off from a clean checkout
+     - 0 (setup slack +4.7, header input)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,119 synthesized, 37,026 placed
+     - 150,702 um2 die
+   * - `release-1.1`_ (signoff run --release)
+     - prs_engine, prs_top
+     - 3a7d1e1
+     - release bars: prs_engine SIGNOFF PASS; prs_top SIGNOFF FAIL on the crossings row alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -416,3 +449,4 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _release: release.rst
 .. _top-views: top-views.rst
 .. _partition-abstract: partition-abstract.rst
+.. _release-1.1: release-1.1.rst

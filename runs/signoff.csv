@@ -17,16 +17,16 @@ prs_engine,wire_length_um,129906
 prs_top,bench_hdr_per_kcycle,1000
 prs_top,bench_window_end_ns,5892
 prs_top,bench_window_start_ns,3066
-prs_top,cell_area_um2,5885.89
+prs_top,cell_area_um2,5876.6
 prs_top,core_area_um2,150702
 prs_top,die_area_um2,150702
-prs_top,excepted_endpoints,768
+prs_top,excepted_endpoints,772
 prs_top,exceptions,14
-prs_top,hold_slack_ns,0.007776
+prs_top,hold_slack_ns,0.005252
 prs_top,max_delays_ns,6.84118
 prs_top,period_ns,0.941176
-prs_top,power_mw,220.204
-prs_top,setup_slack_ns,0.020365
-prs_top,synth_cells,19076
+prs_top,power_mw,220.157
+prs_top,setup_slack_ns,0.004734
+prs_top,synth_cells,19119
 prs_top,timed_endpoints,68390
-prs_top,wire_length_um,713834
+prs_top,wire_length_um,724112
