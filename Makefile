@@ -109,12 +109,17 @@ GDS_EMPTY := fake.*
 LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
-$(B)/final/$(DESIGN).gds: $(B)/finish/done.sha scripts/stream_gds.py
-	@echo "GDS of $(DESIGN)"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(B)/final/$(DESIGN).def --tech $(LAYER_TECH) \
+# $(1) is the build folder: the design's own, or the ECO's.
+define stream_gds
+	@echo "GDS of $(DESIGN) in $(1)"
+	@$(PYTHON_EXE) scripts/stream_gds.py --def $(1)/final/$(DESIGN).def --tech $(LAYER_TECH) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --allow-empty '$(GDS_EMPTY)' \
-	  --out $@ > $(B)/final/gds.log 2>&1 || { tail -20 $(B)/final/gds.log; exit 1; }
+	  --out $(1)/final/$(DESIGN).gds > $(1)/final/gds.log 2>&1 || { tail -20 $(1)/final/gds.log; exit 1; }
+endef
+
+$(B)/final/$(DESIGN).gds: $(B)/finish/done.sha scripts/stream_gds.py
+	$(call stream_gds,$(B))
 
 gds-$(DESIGN): $(B)/final/$(DESIGN).gds
 
@@ -149,29 +154,37 @@ readme-image-$(DESIGN): doc/images/$(DESIGN).png
 VIEW_CORNERS := slow typical fast
 VIEW_MARGINS := --setup 1.0 --hold 1.0 --early-output 2.0
 
+VIEW_INPUTS = $(STAMP_COMMON) flow/common.tcl flow/views.tcl flow/extract.tcl \
+  "$(EXTRACT_TOOL) $$($(EXTRACT_TOOL) -version)" $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(FAST_LIBS) $(TYPICAL_LIBS) scripts/view_margins.py "$(VIEW_MARGINS)"
+
+# $(1) is the build folder: the design's own, or the ECO's.
+define write_views
+	@echo "views of $(DESIGN) in $(1)"
+	@rm -f $(1)/views/done.sha
+	@mkdir -p $(1)/views
+	@start=$$(date +%s); \
+	env $(FLOW_ENV) BUILD_DIR=$(abspath $(1)) RESULT_DIR=$(abspath $(1))/views \
+	  $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(abspath flow/extract.tcl) \
+	  > $(1)/views/extract.log 2>&1 || { tail -20 $(1)/views/extract.log; exit 1; }; \
+	grep "^cut V[1-8] " $(1)/views/extract.log | tr '\n' ' '; echo; \
+	$(call run_pnr,$(1)/views,views,flow/views.tcl,BUILD_DIR=$(abspath $(1)) VIEW_CORNER=) \
+	  || { tail -20 $(1)/views/views.log; exit 1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run_pnr,$(1)/views,views_$$corner,flow/views.tcl,BUILD_DIR=$(abspath $(1)) VIEW_CORNER=$$corner) \
+	    || { tail -20 $(1)/views/views_$$corner.log; exit 1; }; \
+	  python3 scripts/view_margins.py $(1)/views/$(DESIGN)_$${corner}_model.lib $(VIEW_MARGINS) \
+	    --out $(1)/views/$(DESIGN)_$$corner.lib || exit 1; \
+	done; \
+	echo $$(( $$(date +%s) - start )) > $(1)/views/runtime_s
+	@cp $(1)/views/inputs.sha $(1)/views/done.sha
+endef
+
 $(B)/views/inputs.sha: FORCE $(B)/finish/done.sha
-	@scripts/stamp.sh $@ $(STAMP_COMMON) flow/common.tcl flow/views.tcl flow/extract.tcl \
-	  "$(EXTRACT_TOOL) $$($(EXTRACT_TOOL) -version)" $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(FAST_LIBS) $(TYPICAL_LIBS) scripts/view_margins.py "$(VIEW_MARGINS)" $(B)/finish/done.sha
+	@scripts/stamp.sh $@ $(VIEW_INPUTS) $(B)/finish/done.sha
 
 $(B)/views/done.sha: $(B)/views/inputs.sha
-	@echo "views of $(DESIGN)"
-	@rm -f $@
-	@mkdir -p $(B)/views
-	@start=$$(date +%s); \
-	env $(FLOW_ENV) RESULT_DIR=$(abspath $(B))/views \
-	  $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(abspath flow/extract.tcl) \
-	  > $(B)/views/extract.log 2>&1 || { tail -20 $(B)/views/extract.log; exit 1; }; \
-	grep "^cut V[1-8] " $(B)/views/extract.log | tr '\n' ' '; echo; \
-	$(call run_pnr,$(B)/views,views,flow/views.tcl,VIEW_CORNER=) || { tail -20 $(B)/views/views.log; exit 1; }; \
-	for corner in $(VIEW_CORNERS); do \
-	  $(call run_pnr,$(B)/views,views_$$corner,flow/views.tcl,VIEW_CORNER=$$corner) \
-	    || { tail -20 $(B)/views/views_$$corner.log; exit 1; }; \
-	  python3 scripts/view_margins.py $(B)/views/$(DESIGN)_$${corner}_model.lib $(VIEW_MARGINS) \
-	    --out $(B)/views/$(DESIGN)_$$corner.lib || exit 1; \
-	done; \
-	echo $$(( $$(date +%s) - start )) > $(B)/views/runtime_s
-	@cp $< $@
+	$(call write_views,$(B))
 
 views-$(DESIGN): $(B)/views/done.sha
 
@@ -253,30 +266,45 @@ readme-image-$(TOP): doc/images/$(TOP).png
 # HAND-OFF
 # One folder a level with its layout, abstract, timing views, netlist,
 # parasitics and the constraints of each mode, and the scan map beside the
-# top's.
+# top's. make handoff gathers release 1.2, the ECO'd partition and the top
+# on it; make handoff-1.1 gathers the frozen release.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 
+# $(1) level, $(2) its build folder
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/final/$(1).gds $(2)/$(1).lef $(2)/$(1).v $(HANDOFF_DIR)/$(1)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) $(HANDOFF_DIR)/$(1)/
+	cp $(2)/final/$(1).gds $(2)/views/$(1).lef $(2)/views/$(1).v $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef) $(HANDOFF_DIR)/$(1)/
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 endef
 
-handoff: gds-prs_engine views-prs_engine gds-$(TOP) views-$(TOP) scan-map-$(TOP)
-	@$(call handoff_level,prs_engine,$(BUILD)/prs_engine/views)
-	@$(call handoff_level,$(TOP),$(TOP_B)/views)
-	@cp $(TOP_B)/scan_map/scan_map.csv $(TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
+define handoff_list
 	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
+endef
 
-.PHONY: handoff
+handoff: gds-eco-prs_engine views-eco-prs_engine gds-eco-$(TOP) views-eco-$(TOP) scan-map-eco-$(TOP)
+	@$(call handoff_level,prs_engine,$(ECO_B))
+	@$(call handoff_level,$(TOP),$(ECO_TOP_B))
+	@cp $(ECO_TOP_B)/scan_map/scan_map.csv $(ECO_TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
+	$(call handoff_list)
+
+handoff-1.1: gds-prs_engine views-prs_engine gds-$(TOP) views-$(TOP) scan-map-$(TOP)
+	@$(call handoff_level,prs_engine,$(BUILD)/prs_engine)
+	@$(call handoff_level,$(TOP),$(TOP_B))
+	@cp $(TOP_B)/scan_map/scan_map.csv $(TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
+	$(call handoff_list)
+
+.PHONY: handoff handoff-1.1
 
 # TESTBENCH
 include tb/bench.mk
 
 # OWN CHECKS
 include checks.mk
+
+# RELEASE 1.2 ECO
+include eco/eco.mk
 
 # SRAM VIEWS FOR SIGN-OFF
 # Copies of the SRAMs' Liberty files without power groups, which sign-off
@@ -293,15 +321,23 @@ macro-libs: $(MACRO_POWERLESS_LIBS)
 .PHONY: macro-libs
 
 # SIGN-OFF
-# Both levels are built to GDS with their hand-off views, the partition is
-# signed off first, since the top's run reads that run's result, then the
-# top, and then the project's own checks. Every step runs even when an
-# earlier one fails, so that one pass lists every miss; the summary names
-# each step and its log. The level runs update runs/signoff.csv, which is
-# committed with the run's record.
+# Release 1.2 (make signoff): the frozen release 1.1 databases of both levels
+# are built as the ECO's start, the ECO is applied to the partition and
+# proved, and what ships is signed off: the ECO'd partition first, since the
+# top's run reads that run's result, then the top on it, then the project's
+# own checks on the ECO'd design and the patched bench. The sign-off of the
+# frozen design stays as its own target (make signoff-1.1). Every step runs
+# even when an earlier one fails, so that one pass lists every miss; the
+# summary names each step and its log. The level runs update
+# runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_STEPS := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
+SIGNOFF_STEPS := gds-prs_engine views-prs_engine finish-$(TOP) power_sources-$(TOP) \
+  eco-tree synth-eco-prs_engine eco-prs_engine eq-eco-prs_engine test-eq-eco gds-eco-prs_engine views-eco-prs_engine \
+  image-eco-prs_engine gds-eco-$(TOP) views-eco-$(TOP) \
+  signoff-eco-prs_engine signoff-eco-$(TOP) signoff-eco-prs_engine_shift signoff-eco-$(TOP)_shift \
+  bench-eco bench-eco-frozen-rtl bench-frozen-eco-rtl checks-eco-prs_engine checks-eco-$(TOP) test-checks
+SIGNOFF_STEPS_1.1 := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
   signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift \
   checks-prs_engine checks-$(TOP) test-checks
 
@@ -318,19 +354,29 @@ signoff-prs_engine_shift: gds-prs_engine views-prs_engine macro-libs
 signoff-$(TOP)_shift: gds-$(TOP) macro-libs
 	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_shift
 
-signoff:
+# Each step's time goes into the summary, and the whole run's at its end.
+define signoff_steps
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; for step in $(SIGNOFF_STEPS); do \
+	@status=0; begin=$$(date +%s); for step in $(1); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
-	    echo "signoff: $$step pass"; \
+	    echo "signoff: $$step pass, $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    echo "signoff: $$step FAIL, see $(SIGNOFF_DIR)/$$step.log"; status=1; \
+	    echo "signoff: $$step FAIL, $$(( $$(date +%s) - start )) s, see $(SIGNOFF_DIR)/$$step.log"; status=1; \
 	  fi; \
 	done; \
+	echo "signoff: $(words $(1)) steps in $$(( $$(date +%s) - begin )) s"; \
 	grep -H "^SIGNOFF" $(SIGNOFF_DIR)/signoff-*.log; \
 	exit $$status
+endef
 
-.PHONY: signoff signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.1:
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.1))
+
+.PHONY: signoff signoff-1.1 signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift
 
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the design checks of both levels; the partition
@@ -354,10 +400,18 @@ ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
 ci-early-prs_top: $(TOP_B)/synth/done.sha $(TOP_B)/power_sources/done.sha macro-libs
 	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
 
-CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
+# Release 1.2: the patched bench and its mutants, on the patched RTL.
+ci-bench-eco-prs_top: macro-libs eco-tree $(TOP_B)/power_sources/done.sha
+	signoff run signoff/prs_top_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-eco-prs_top
+
+ci-bench-eco-prs_engine: macro-libs eco-tree
+	signoff run signoff/prs_engine_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-eco-prs_engine
+
+CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-bench-eco-prs_top ci-bench-eco-prs_engine bench-eco \
+  bench-eco-frozen-rtl ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
   bench-contexts test-checks xprop-$(TOP) scan-shift-$(DESIGN)
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-.PHONY: ci ci-lock ci-bench-prs_top ci-bench-prs_engine ci-early-prs_engine ci-early-prs_top
+.PHONY: ci ci-lock ci-bench-prs_top ci-bench-prs_engine ci-bench-eco-prs_top ci-bench-eco-prs_engine ci-early-prs_engine ci-early-prs_top

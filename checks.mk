@@ -76,8 +76,10 @@ XPROP_TOP_RUN := --clock clk=0.941176 --clock cfg_clk=5.0 --reset rst_n --reset 
   --hold hdr_valid=0 --hold res_ready=1 --hold cfg_req=0 --hold scan_clk=0 --hold scan_mode=0 \
   --hold scan_en=0 --reset-ns 80 --settle-ns 16 --run-ns 600
 
+XPROP_RTL ?= rtl
+
 xprop-$(TOP): $(CELL_MODELS) sim-run-set
-	$(XPROP_CHECK) --top $(TOP) $(foreach file,$(sort $(wildcard rtl/*.v)),--file $(file)) --incdir rtl \
+	$(XPROP_CHECK) --top $(TOP) $(foreach file,$(sort $(wildcard $(XPROP_RTL)/*.v)),--file $(file)) --incdir $(XPROP_RTL) \
 	  --out $(CHECK_DIR)/xprop-$(TOP) $(XPROP_TOP_RUN)
 
 xprop-netlist-$(TOP): $(TOP_B)/finish/done.sha $(CELL_MODELS) sim-run-set
