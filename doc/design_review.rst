@@ -212,3 +212,92 @@ fault:
   left after the result budget
 - no stagger group over 30% of the scan flops, to be checked again with the
   flop counts of the first synthesis
+
+Release 1.2
+-----------
+
+The change of release 1.2 (Plan, Release 1.2: the extension label) was
+reviewed with the requirements, the released RTL and sign-off's rules for a
+frozen layout, equivalence and levels, by working cases of ordinary
+operation, limits and mode changes and the budgets through it. Each row is a
+case that broke the change as first planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 15
+     - The first rule popped every ESPL, against RFC 7274 section 3.1, which
+       keeps label 7 after an XL as an ELI and has a packet with 0 to 6 or
+       8 to 15 after an XL dropped. Stack 15, 7, 0x12345, 1000 (S = 1),
+       IPv4 popped 7 as an ESPL and looked 0x12345 up, where 0x12345 is the
+       entropy label and 1000 is looked up. Stacks 15, 13 (S = 1) and 15,
+       15, 1000 were forwarded as parsed.
+     - serious
+     - ESPL 7 is an ELI. ESPL 0 to 6 and 8 to 15 and an XL with S = 1 end
+       the parse with the miss flag, which keeps its precedence over the
+       too-deep flag. Only ESPL 16 and above are popped quietly.
+     - planned: directed bench stacks for each case in the patched bench,
+       checked against the patched model, and the patched bench run on the
+       frozen RTL, which must fail on them.
+   * - 16
+     - The change list named only the lookup at P2 and the update at P5.
+       Stack 15, 15, 1000 (S = 1) with 1000 installed: P4 without the flag
+       sees the second 15 as a new XL and pops 1000 unread. Stack 15, 13
+       (S = 1), IPv4 gets the GAL mark. The flag must reach P4 for the pass
+       in flight.
+     - serious
+     - The flag is the pair of the context's inner and ELI flags, which
+       travels P1 to P4 as the ELI flag does, and P4's ELI, GAL and XL
+       detection decode it. No flop is added. The ECO's targets count the
+       gates and nets of this list.
+     - planned: the same directed stacks; ``make eq-eco-prs_engine`` proves
+       the ECO'd netlist equal to the patched RTL; sign-off goals on the
+       ECO's cells and nets.
+   * - 17
+     - The lookup term sits on the partition's worst path. ``lookup`` feeds
+       the table commit, the issue hold and the register file read enables
+       in the same cycle, next to pick into read address (+50.6 ps). Timing
+       P2 alone would miss a loss there.
+     - serious
+     - The encoding leaves the P2 term as it is. The whole path from the
+       flag's register through lookup, commit, hold and read enable is
+       timed at SS in every mode with OCV and uncertainty.
+     - planned: partition sign-off of the ECO'd database in every mode;
+       worst paths through the term before and after in the ECO's run
+       record.
+   * - 18
+     - The top would be signed off again on the frozen design description,
+       which names the frozen RTL, so its bench, gate simulation and power
+       would simulate release 1.1 engines and its levels check would pair
+       the ECO'd GDS with RTL that the partition's run never read. Stack
+       15, 1000 (S = 1) with 1000 installed: the patched reference expects
+       no lookup, the frozen engine hits, the top bench fails.
+     - serious
+     - The ECO's configurations use design descriptions of their own that
+       name the patched RTL and bench, and the top's ECO configuration names
+       the ECO'd partition's run as its level's report.
+     - planned: both ECO configurations' bench, rtl and levels checks in the
+       release run.
+   * - 19
+     - Appending the ECO's sign-off to the release 1.1 steps gives about 6.5
+       hours for one ``make signoff``, and an interim top run to decide on a
+       top ECO brings it past an 8-hour session.
+     - minor
+     - ``make signoff`` of release 1.2 rebuilds the frozen databases only as
+       the ECO's start and signs off what ships. The frozen design's
+       sign-off stays as its own target. Interim top runs leave out DRC.
+     - planned: the whole run's time by step in the README.
+
+The review also worked through these cases without finding a fault: no chain
+passes 250 flops and no stagger group grows, since no flop is added;
+utilization stays near 53%; the lock holds because the patches apply to
+copies; one context has one pass in flight, so reading its flags at issue
+and writing them at P5 has no hazard; resets and the load clear both flags;
+the frozen items that the ECO must break are the netlist and its logic, and
+the ports, pins, pin order, outline, placement and clock tree can be kept.

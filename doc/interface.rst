@@ -170,21 +170,42 @@ Parse rules
 -----------
 
 Each header is parsed by one engine in passes. A label pass reads the entry at
-stack position ``d``, starting at 0. The passes of one header are, in order:
+stack position ``d``, starting at 0. Release 1.2 parses extended
+special-purpose labels (RFC 7274, Allocating and Retiring Special-Purpose MPLS
+Labels, section 3). A label pass takes the first of these rules that applies:
 
 1. If the previous entry was an entropy label indicator, this entry is the
    entropy label. Its 20-bit label value is recorded as the entropy label and
-   nothing else is done with it, whatever its value. A later entropy label in
-   the same stack replaces it.
-2. Otherwise, label 7 is the entropy label indicator (ELI). The next entry is
+   nothing else is done with it, whatever its value (15 included). A later
+   entropy label in the same stack replaces it.
+2. If the previous entry was an extension label (XL), this entry is an
+   extended special-purpose label (ESPL), and the table is not read for it:
+
+   - ESPL 7 is an entropy label indicator, as RFC 7274 section 3.1 keeps it,
+     so the next entry is the entropy label.
+   - ESPL 0 to 6 and 8 to 15 are reserved and must never follow an XL. The
+     parse ends at once with the miss flag set, so that the slow path takes
+     the packet and drops it.
+   - ESPL 16 and above are popped. They change neither the recorded action,
+     the entropy label nor the GAL mark.
+
+3. Otherwise, label 7 is the entropy label indicator (ELI). The next entry is
    then the entropy label.
-3. Otherwise, a label from 0 to 15 is a special label. It is popped without a
+4. Otherwise, label 15 is the extension label. It is popped without a table
+   lookup, and the next entry is an ESPL. An XL with S = 1 has no ESPL behind
+   it, so the parse ends at once with the miss flag set.
+5. Otherwise, a label from 0 to 15 is a special label. It is popped without a
    table lookup. Label 13 (GAL) with S = 1 marks the payload as an associated
    channel. Every other special label, and GAL with S = 0, is only popped.
-4. Otherwise the label is looked up in the label table (`Label table`_). A
+6. Otherwise the label is looked up in the label table (`Label table`_). A
    miss sets the miss flag and ends the parse at once, with no inner pass. A
    hit records the entry's 11-bit action, which replaces any action recorded
    by an earlier hit.
+
+The miss flag thus sends the header to the slow path for a table miss, a
+reserved ESPL or an XL at the bottom of the stack. In each case the parse ends
+with that label pass, inner type and inner field are 0, and the too-deep flag
+stays clear even at position 7.
 
 After a label pass that did not miss:
 
@@ -194,8 +215,25 @@ After a label pass that did not miss:
 - if ``d`` = 7, the parse ends with the too-deep flag set, whatever S is,
   because the beat holds no further word.
 
-An ELI with S = 1 leaves no entropy label, and the inner pass follows. The
-label count in the result is the number of label passes, from 1 to 8.
+An XL and an ESPL each count as a label pass, so an XL at position 7 with
+S = 0 ends the parse with the too-deep flag. An ESPL with S = 1 is followed by
+the inner pass. An ELI with S = 1, or an ESPL 7 with S = 1, leaves no entropy
+label, and the inner pass follows. The label count in the result is the
+number of label passes, from 1 to 8.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Release
+     - Label 15 and the entry behind it
+   * - 1.0, 1.1
+     - Label 15 is an ordinary special label. The entry behind it is parsed
+       by rules 1, 3, 5 and 6 as if no XL came first, so an ESPL of 16 or
+       more is looked up and an ESPL of 13 with S = 1 marks a GAL. The miss
+       flag means a table miss only.
+   * - 1.2
+     - Rules 1 to 6 above.
 
 The inner pass classifies the word ``w`` behind the bottom label by its first
 nibble ``n = w[31:28]``, by the pseudowire bit of the recorded action (bit 10)
@@ -278,7 +316,8 @@ Result
      - The stack did not end within the beat; send to the slow path
    * - 0
      - miss
-     - A label missed in the table; send to the slow path
+     - A label missed in the table, an ESPL was reserved or an XL was the
+       bottom entry (release 1.2); send to the slow path
 
 Results leave in exactly the order in which their headers were accepted,
 whichever engine parsed them. No header is dropped or duplicated outside a

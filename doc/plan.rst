@@ -881,3 +881,137 @@ The locked cell limits stay at twice the estimates, and utilization is held
 to 53% by the project's own floorplan check. The partition's outline
 comes from its measured cells and macros at that utilization, and the top's
 outline from the partition's abstract (see Floorplan).
+
+Release 1.2: the extension label
+--------------------------------
+
+Release 1.2 parses the extension label (XL, 15) and the extended
+special-purpose label (ESPL) behind it, as the Interface note gives them
+(Parse rules). The change goes in as a functional ECO on the released
+partition. The RTL, testbench and model of release 1.1 stay frozen, and
+``make`` still builds the release 1.1 databases from them. The ECO's RTL,
+model, bench and design descriptions are patches in ``eco/``, which make
+applies to a copy under ``build/eco``.
+
+State encoding
+~~~~~~~~~~~~~~
+
+Each context already carries two flags that say what its next pass reads:
+``inner`` for the inner pass and ``eli`` for the entropy label. Release 1.1
+never sets both, since an ELI with S = 1 leads to the inner pass with the ELI
+flag clear. Release 1.2 gives that unused pair the meaning "the next entry is
+an ESPL":
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``inner``, ``eli``
+     - Next pass reads
+   * - 0, 0
+     - a label
+   * - 0, 1
+     - the entropy label
+   * - 1, 0
+     - the inner header
+   * - 1, 1
+     - an ESPL (after an XL)
+
+The encoding adds no flop. A new flag would have cost 32 context flops and one
+on each of P1 to P4, each a scan flop stitched into a chain, and the clock
+gates of the context banks would have gained a load. With the encoding the
+flag travels P1 to P4 in the flops that carry the ELI flag today, the clock
+tree and the scan chains stay as released, and the chain map is unchanged.
+One context has one pass in flight, so the flags that P0 reads for a pass are
+the ones that P5 wrote for the last pass, and a load clears both.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Release 1.2
+   * - P0 to P1
+     - Unchanged. The pair travels as before.
+   * - P2 hash
+     - Unchanged. The lookup request is ``valid & ~inner & ~eli &
+       ~special``, so the ESPL pass reads no bank, commits no table write
+       late and holds no issue.
+   * - P3 table
+     - Unchanged.
+   * - P4 decide
+     - Decodes the pair into the inner pass, the entropy pass and the ESPL
+       pass. The ESPL pass goes through the label pass logic with no lookup,
+       so ESPL 7 is an ELI and ESPL 16 and above only count. New terms give
+       the XL (a plain label pass of label 15), the reserved ESPL (0 to 6 or
+       8 to 15 after an XL) and the XL with S = 1, and the last two set the
+       miss flag and end the parse.
+   * - P5 update
+     - Writes both flags after an XL with S = 0. The miss, too-deep and
+       finish bits take the two new miss cases.
+
+The P2 lookup term reads the same flags as in release 1.1, so the
+partition's worst path (pick into the read address) and the path from the P2
+flags through the lookup into the table commit, the issue hold and the read
+enables keep their logic. Both are timed at SS in every mode with OCV and
+uncertainty by the partition's sign-off. The new logic lies between the P4
+flops and five P5 flops, a path with about 420 ps of slack at SS before the
+change.
+
+The ECO
+~~~~~~~
+
+The edit (``eco/prs_engine_edit.tcl``) runs on the routed database of
+release 1.1 and finds every object by its register name:
+
+- Six gates decode the pair from the inverted outputs of the P4 flops into
+  the inner pass, the entropy pass, the ESPL pass and the plain label pass,
+  and the ten loads of those outputs in the decision logic move to the
+  decoded flags. The scan input of the next flop in each chain stays where
+  it is.
+- Thirteen gates give the XL, the reserved ESPL and the slow-path term from
+  the P4 label bits.
+- Five gates patch the D inputs of ``update_finish``, ``update_result[0]``
+  (miss), ``update_result[1]`` (too deep), ``update_inner`` and
+  ``update_eli``. Each old D net keeps its other loads.
+
+The 24 gates stand in fill cells near their logic. No placed cell moves, and
+fill goes back where a run is left part used. The 24 new nets and the 28 nets
+that gain or lose a pin are routed again, incrementally. The netlist is
+proved equal to the patched RTL (``make eq-eco-prs_engine``).
+
+The ECO's targets, from this plan, are sign-off goals of the partition's ECO
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added
+     - at most 48
+     - 24 gates, and at most one fill cell put back beside each
+   * - cells removed
+     - at most 165
+     - fill only, at most one for each of the 141 sites of the gates and one
+       more for each gate
+   * - cells moved
+     - 0
+     - every start cell stays
+   * - nets rerouted
+     - at most 52
+     - the 24 new nets and the 28 nets that gain or lose a pin
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The partition keeps its ports, pin shapes and order, outline, macro
+placement, clock tree and the place of every start cell, which sign-off's
+frozen check compares with the release 1.1 layout. Its netlist and logic
+change. The top keeps its netlist, placement and routing. It is signed off
+again on the ECO'd partition's GDS and timing views, and its layout would
+change only through a scripted top ECO where a report of that run gave a
+reason.
