@@ -123,11 +123,13 @@ test-eq-eco: $(BUILD)/prs_engine/finish/done.sha $(ECO_B)/synth/done.sha
 # The top's netlist, placement and routing stay those of the frozen release:
 # its final views are copied, and its GDS is streamed again with the ECO'd
 # partition's layout in place. Its timing views are written again from the
-# ECO'd partition's views.
+# ECO'd partition's views. The copy is made again whenever those views
+# change, so that the top's checks, which refuse a partition netlist newer
+# than the top's, see the top assembled on the ECO'd partition.
 ECO_TOP_B := $(BUILD)/prs_top_eco
 ECO_ENGINE_VIEWS := $(ECO_B)/views
 
-$(ECO_TOP_B)/final/done.sha: $(TOP_B)/finish/done.sha
+$(ECO_TOP_B)/final/done.sha: $(TOP_B)/finish/done.sha $(ECO_B)/views/done.sha
 	@mkdir -p $(@D)
 	@cp $(TOP_B)/final/$(TOP).odb $(TOP_B)/final/$(TOP).def $(TOP_B)/final/$(TOP).v $(@D)/
 	@cp $< $@
