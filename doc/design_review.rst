@@ -242,9 +242,10 @@ case that broke the change as first planned.
      - ESPL 7 is an ELI. ESPL 0 to 6 and 8 to 15 and an XL with S = 1 end
        the parse with the miss flag, which keeps its precedence over the
        too-deep flag. Only ESPL 16 and above are popped quietly.
-     - planned: directed bench stacks for each case in the patched bench,
-       checked against the patched model, and the patched bench run on the
-       frozen RTL, which must fail on them.
+     - the patched bench's vectors run, whose 60 named XL stacks hold each
+       case above, checked against the patched model. Passes. The
+       patched bench fails the frozen RTL on 71 named cases, every one with
+       an XL (make bench-eco-frozen-rtl).
    * - 16
      - The change list named only the lookup at P2 and the update at P5.
        Stack 15, 15, 1000 (S = 1) with 1000 installed: P4 without the flag
@@ -256,9 +257,9 @@ case that broke the change as first planned.
        travels P1 to P4 as the ELI flag does, and P4's ELI, GAL and XL
        detection decode it. No flop is added. The ECO's targets count the
        gates and nets of this list.
-     - planned: the same directed stacks; ``make eq-eco-prs_engine`` proves
-       the ECO'd netlist equal to the patched RTL; sign-off goals on the
-       ECO's cells and nets.
+     - the same directed stacks; ``make eq-eco-prs_engine`` proves the
+       ECO'd netlist equal to the patched RTL; sign-off goals on the ECO's
+       cells and nets (24 added, 0 moved, 52 nets). Passes.
    * - 17
      - The lookup term sits on the partition's worst path. ``lookup`` feeds
        the table commit, the issue hold and the register file read enables
@@ -268,9 +269,9 @@ case that broke the change as first planned.
      - The encoding leaves the P2 term as it is. The whole path from the
        flag's register through lookup, commit, hold and read enable is
        timed at SS in every mode with OCV and uncertainty.
-     - planned: partition sign-off of the ECO'd database in every mode;
-       worst paths through the term before and after in the ECO's run
-       record.
+     - partition sign-off of the ECO'd database in every mode (setup
+       +49.8 ps); worst paths through the term before and after (runs, ECO
+       of the extension label), moved by under 1 ps. Passes.
    * - 18
      - The top would be signed off again on the frozen design description,
        which names the frozen RTL, so its bench, gate simulation and power
@@ -282,8 +283,8 @@ case that broke the change as first planned.
      - The ECO's configurations use design descriptions of their own that
        name the patched RTL and bench, and the top's ECO configuration names
        the ECO'd partition's run as its level's report.
-     - planned: both ECO configurations' bench, rtl and levels checks in the
-       release run.
+     - both ECO configurations' bench, rtl and levels checks in the run of
+       record and the release runs. Pass.
    * - 19
      - Appending the ECO's sign-off to the release 1.1 steps gives about 6.5
        hours for one ``make signoff``, and an interim top run to decide on a
@@ -292,7 +293,7 @@ case that broke the change as first planned.
      - ``make signoff`` of release 1.2 rebuilds the frozen databases only as
        the ECO's start and signs off what ships. The frozen design's
        sign-off stays as its own target. Interim top runs leave out DRC.
-     - planned: the whole run's time by step in the README.
+     - the whole run's time by step in the README and runs, Release 1.2.
 
 The review also worked through these cases without finding a fault: no chain
 passes 250 flops and no stagger group grows, since no flop is added;

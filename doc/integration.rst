@@ -78,6 +78,33 @@ the phases and the ``scan_en`` rule. The chip's test flow times its own side
 of the scan ports against those budgets and needs no timing view of the
 block in test.
 
+Release 1.2
+-----------
+
+Release 1.2 parses the extension label and the ESPL behind it (Interface,
+Parse rules), by a functional ECO on the partition of release 1.1 (Plan,
+Release 1.2). ``make handoff`` gathers the views of release 1.2;
+``make handoff-1.1`` still gathers those of release 1.1.
+
+For the chip, these change:
+
+- **Function.** A stack with an XL is parsed by the new rule. The miss flag
+  now also marks a reserved ESPL and an XL at the bottom of the stack, and
+  the slow path must drop such packets. A stack without an XL gives the
+  same result as in release 1.1.
+- **Partition views.** ``prs_engine.gds``, ``prs_engine.v``, its SPEF and
+  its timing views are rebuilt from the ECO'd layout. The timing views
+  differ from release 1.1's by at most 0.96 ps on any arc or constraint.
+- **Top views.** ``prs_top.gds`` holds the ECO'd partitions, and the top's
+  timing views are written again through the partition's new views.
+
+These do not change: the ports, pins, pin shapes and order, outline and
+macro placement of the partition (sign-off's frozen check against release
+1.1), its LEF (equal but for its comment lines), the top's netlist,
+placement and routing (the same check at the top), and the scan chains. No
+flop was added, so the chain and stagger-group map below holds for release
+1.2 too; ``make handoff`` issues it again from the release 1.2 build.
+
 Floorplan
 ---------
 
@@ -508,10 +535,12 @@ which reaches the SRAM enables directly (Interface, Engine ports).
 Open items
 ----------
 
-The block is not signed off. The run of record of release 1.1 (make
-signoff, 3a7d1e1) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for
-the top, and the top's release run ends SIGNOFF FAIL on the same single row (runs, Release 1.1).
-These points are open or checked only in part:
+The block is not signed off. The run of record of release 1.2 (make
+signoff, 94ab3e2) gave SIGNOFF PASS for the ECO'd partition and SIGNOFF OPEN
+for the top on it, and the top's release run ends SIGNOFF FAIL on the same
+single row (runs, Release 1.2), as in release 1.1. The figures below are
+those of release 1.2, which equal release 1.1's unless stated. These points
+are open or checked only in part:
 
 - **Crossings in capture.** In capture the crossings check takes
   ``scan_en``, the four scan clocks and every ``scan_in`` bit as 0, so no
@@ -521,19 +550,19 @@ These points are open or checked only in part:
   unconstrained endpoint and every path between the scan clocks timed, with
   +1,498.5 ps of setup at SS and +5.3 ps of hold at FF, and the project's
   flat timing across both levels passes in capture at SS and FF (make
-  signoff, 3a7d1e1). The crossings check passes in func.
+  signoff, 94ab3e2). The crossings check passes in func.
 - **Header interface margin.** The worst setup path of the block is a header
   input into its port register (``hdr_data[104]`` into
   ``u_ingress.port_data[136]``), +4.7 ps at SS in func, and the worst hold
   path is a header input too (``hdr_data[95]`` into
   ``u_ingress.port_data[127]``), +8.5 ps at FF in func and +5.3 ps in shift
-  and capture (make signoff, 3a7d1e1). The header source must keep to the
+  and capture (make signoff, 94ab3e2). The header source must keep to the
   612 ps budget, and the chip's ``clk`` at the header source must stay
   within those margins of the block's 0.539 ns (SS) and 0.320 ns (FF)
   insertion delay.
 - **DRC on a sample.** The DRC deck ran on 308 of the die's 1,540 windows
   and found nothing beyond the rules that stock blocks break too (make
-  signoff, 3a7d1e1). The other windows were not checked.
+  signoff, 94ab3e2). The other windows were not checked.
 - **LVS by tracing.** The kit has no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device, and at the top
   it traced the partitions to their pins without checking inside them.

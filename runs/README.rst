@@ -421,6 +421,51 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `eco-extension-label`_ (ECO of release 1.2, flow and proof)
+     - prs_engine
+     - 94ab3e2
+     - ECO on the routed database: 24 gates, 52 nets rerouted, no cell
+       moved
+     - 0 (the change's paths +292.0 setup)
+     - 0
+     - +29.3 on the change's paths (FF)
+     - n/a (incremental)
+     - 0 router violations
+     - 24 added, 12,545 placed
+     - 12,696 um2 die
+   * - `release-1.2`_ (make signoff, SIGNOFF PASS)
+     - prs_engine (ECO)
+     - 94ab3e2
+     - sign-off from a clean checkout
+     - 0 (setup slack +49.8)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,292 synthesized (patched RTL)
+     - 12,696 um2 die
+   * - `release-1.2`_ (make signoff, SIGNOFF OPEN on crossings)
+     - prs_top on the ECO'd partition
+     - 94ab3e2
+     - sign-off from a clean checkout
+     - 0 (setup slack +4.7, header input)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,119 synthesized, 37,026 placed (frozen)
+     - 150,702 um2 die
+   * - `release-1.2`_ (signoff run --release)
+     - prs_engine, prs_top (ECO)
+     - 94ab3e2
+     - release bars: prs_engine SIGNOFF PASS; prs_top SIGNOFF FAIL on the crossings row alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -450,3 +495,5 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _top-views: top-views.rst
 .. _partition-abstract: partition-abstract.rst
 .. _release-1.1: release-1.1.rst
+.. _eco-extension-label: eco-extension-label.rst
+.. _release-1.2: release-1.2.rst
