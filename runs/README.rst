@@ -421,6 +421,20 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `eco-extension-label`_ (trial ECO runs that failed: a loop through
+       the decoding gates, a gate named as its net, one neighbour net moved
+       by the router)
+     - prs_engine
+     - work tree before dd725fc
+     - ECO stage and trial sign-off runs; each fault mended before the
+       commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations; 53 nets rerouted against a target of 52
+     - 24 added
+     - n/a
    * - `eco-extension-label`_ (ECO of release 1.2, flow and proof)
      - prs_engine
      - 94ab3e2

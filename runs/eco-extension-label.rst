@@ -73,6 +73,27 @@ Cells and nets
      - none planned
      - yes
 
+From the report of the partition's sign-off in the run of record (make
+signoff, 94ab3e2):
+
+::
+
+    frozen  ports        pass  0 changes
+    frozen  pins         pass  0 changes
+    frozen  pin_order    pass  0 changes
+    frozen  outline      pass  0 changes
+    frozen  clock_tree   pass  0 changes
+    frozen  placement    pass  0 changes
+    goals   cells_added    pass  24 (at most 48)
+    goals   cells_removed  pass  0 (at most 165)
+    goals   cells_moved    pass  0 (at most 0)
+    goals   nets_rerouted  pass  52 (at most 52)
+
+and of the top's (same run): ``frozen`` 25 of 25 items with 0 changes
+(ports, netlist, clock tree, logic, placement, pins, pin order, outline and
+M1 to M9 with their vias), and ``levels``: "prs_engine
+build/signoff/prs_engine_eco/report.json says PASS".
+
 The gates stand 0.2 to 8.9 um from the mean of the pins they connect. The
 router left no violation. ``make eq-eco-prs_engine`` proved the ECO'd
 netlist equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``), and
