@@ -3,7 +3,7 @@ TOP := prs_top
 TOP_B := $(BUILD)/$(TOP)
 TOP_SETTINGS ?= flow/top/settings.tcl
 TOP_SDC ?= constraints/$(TOP).sdc
-TOP_MODE_SDC := $(foreach mode,func shift capture,constraints/$(TOP)_$(mode).sdc)
+TOP_MODE_SDC := $(foreach mode,func shift capture,$(dir $(TOP_SDC))$(TOP)_$(mode).sdc)
 TOP_RTL_FILES ?= $(filter-out rtl/prs_engine%.v rtl/prs_ram_%.v rtl/prs_regfile_%.v,$(wildcard rtl/*.v))
 
 # The partition is a macro here, read as the abstract and timing view that
