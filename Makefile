@@ -37,7 +37,9 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 RTL_HEADERS := $(wildcard rtl/*.vh)
 SDC ?= constraints/$(DESIGN).sdc
 SDC_HELPER_DIR := /opt/signoff
-SDC_FILES := $(SDC) $(wildcard constraints/$(DESIGN)_*.sdc) $(wildcard $(SDC_HELPER_DIR)/*.tcl)
+# The mode constraints stand beside the flow's: constraints/ for the
+# releases, constraints/f1125/ for the speed grade.
+SDC_FILES := $(SDC) $(wildcard $(dir $(SDC))$(DESIGN)_*.sdc) $(wildcard $(SDC_HELPER_DIR)/*.tcl)
 SETTINGS := flow/settings/$(DESIGN).tcl
 
 FLOW_ENV := DESIGN=$(DESIGN) NUM_CONTEXTS=$(NUM_CONTEXTS) THREADS=$(THREADS) \
@@ -305,6 +307,9 @@ include checks.mk
 
 # RELEASE 1.2 ECO
 include eco/eco.mk
+
+# RELEASE 1.3: THE 1.125 GHZ SPEED GRADE
+include grade/f1125.mk
 
 # SRAM VIEWS FOR SIGN-OFF
 # Copies of the SRAMs' Liberty files without power groups, which sign-off

@@ -37,6 +37,39 @@ proc load_timing {} {
   }
 }
 
+# SETUP REPAIR
+# A speed grade may free further cells for setup repair alone: those of its
+# settings' setup_repair_cells that no pattern of setup_repair_barred names
+# (the release's own bars). They stay barred in every other step, so the
+# clock tree, electrical repair and hold repair never take them. Without
+# setup_repair_cells this is repair_timing -setup as it stands.
+proc repair_setup {args} {
+  set freed {}
+  if {[info exists ::setup_repair_cells]} {
+    foreach cell [get_lib_cells $::setup_repair_cells] {
+      set name [get_name $cell]
+      set barred 0
+      foreach pattern $::setup_repair_barred {
+        if {[string match $pattern $name]} {
+          set barred 1
+          break
+        }
+      }
+      if {!$barred} {
+        lappend freed $cell
+      }
+    }
+    puts "repair_setup: [llength $freed] cells freed for setup repair"
+  }
+  if {[llength $freed] > 0} {
+    unset_dont_use $freed
+  }
+  repair_timing -setup {*}$args
+  if {[llength $freed] > 0} {
+    set_dont_use $freed
+  }
+}
+
 proc save_stage {stage args} {
   write_db $::result_dir/$stage.odb
   if {"def" in $args} {

@@ -12,7 +12,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

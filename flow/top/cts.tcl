@@ -311,7 +311,7 @@ set_propagated_clock [all_clocks]
 load_test_modes
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_m
 # SETUP REPAIR
 # The header runs from the west strip to column 3 in one cycle, about
 # 600 um, so its wires are buffered for timing before the tree is built.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 
 # Rebuffering for timing can leave a long net with the slew out of limits,
 # so the limits are repaired once more.

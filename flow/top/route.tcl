@@ -25,7 +25,7 @@ report_top_corners global_route
 # since with buffering the repair added 1,850 buffers while it chased the
 # scan paths into the control port, which no repair can meet.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options -skip_buffering
+repair_setup -setup_margin $setup_margin {*}$setup_repair_options -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,66 @@
+source /opt/signoff/sdc.tcl
+
+# The 1.125 GHz speed grade (Plan, Release 1.3). Only the core clock's period
+# and the port budgets that follow from it differ from release 1.2's
+# constraints; shift and capture are the same.
+
+# CORE CLOCK
+create_clock -name clk -period 888.888 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST PINS
+# The layout flow's SDC sets scan_free to 1 and then reads this file. scan_en
+# is then timed as an input below, so that the chains and the enable tree are
+# repaired at the functional period.
+if {![info exists ::scan_free] || !$::scan_free} {
+  # Functional operation holds the shift enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their cells take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4.0 [all_outputs]
+
+set core_arrival [at_mean_arrival clk]
+
+# HEADER DISPATCH
+set_input_delay {*}$core_arrival -max 489 [get_ports {hdr_valid hdr_data[*] hdr_handle[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {hdr_valid hdr_data[*] hdr_handle[*]}]
+set_output_delay {*}$core_arrival -max 444 [get_ports crd_return]
+set_output_delay {*}$core_arrival -min 0 [get_ports crd_return]
+
+# RESULT LINK
+set_input_delay {*}$core_arrival -max 489 [get_ports res_ready]
+set_input_delay {*}$core_arrival -min 0 [get_ports res_ready]
+set_output_delay {*}$core_arrival -max 444 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {res_valid res_data[*]}]
+
+# TABLE BROADCAST
+set_input_delay {*}$core_arrival -max 489 [get_ports {tbl_valid tbl_bucket[*] tbl_data[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {tbl_valid tbl_bucket[*] tbl_data[*]}]
+set_output_delay {*}$core_arrival -max 444 [get_ports {tbl_done tbl_ready}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {tbl_done tbl_ready}]
+
+# CORE RESET
+set_input_delay {*}$core_arrival -max 489 [get_ports rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
+
+# SCAN
+# The chains are timed at the functional period with the scan budget's share
+# of it (2.3 of 5.0 ns, 409 of 889 ps), which is tighter than shift itself.
+set_input_delay {*}$core_arrival -max 409 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 409 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+if {[info exists ::scan_free] && $::scan_free} {
+  set_input_delay {*}$core_arrival -max 409 [get_ports scan_en]
+  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+}
