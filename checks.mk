@@ -64,15 +64,16 @@ test-scan-shift: $(CELL_MODELS) sim-run-set
 # Data inputs stay X for the whole run. The partition must give known
 # controls within the 6 cycles that the interface allows after rst_n falls,
 # the top within 16 ns, three periods of cfg_clk.
+CORE_PERIOD_NS ?= 0.941176
 XPROP_CHECK = python3 scripts/xprop_check.py --sim "$(SIM_RUN)" --file $(CELL_MODELS) \
   $(foreach model,$(SRAM_MODELS),--file $(model))
 
 xprop-$(DESIGN): $(B)/finish/done.sha $(CELL_MODELS) sim-run-set
 	$(XPROP_CHECK) --top $(DESIGN) --file $(B)/final/$(DESIGN).v --out $(CHECK_DIR)/xprop-$(DESIGN) \
-	  --clock clk=0.941176 --reset rst_n --hold hdr_valid=0 --hold tbl_valid=0 --hold res_ready=1 \
+	  --clock clk=$(CORE_PERIOD_NS) --reset rst_n --hold hdr_valid=0 --hold tbl_valid=0 --hold res_ready=1 \
 	  --hold scan_en=0 --reset-ns 30 --settle-ns 5.6 --run-ns 400
 
-XPROP_TOP_RUN := --clock clk=0.941176 --clock cfg_clk=5.0 --reset rst_n --reset cfg_rst_n \
+XPROP_TOP_RUN := --clock clk=$(CORE_PERIOD_NS) --clock cfg_clk=5.0 --reset rst_n --reset cfg_rst_n \
   --hold hdr_valid=0 --hold res_ready=1 --hold cfg_req=0 --hold scan_clk=0 --hold scan_mode=0 \
   --hold scan_en=0 --reset-ns 80 --settle-ns 16 --run-ns 600
 
@@ -196,7 +197,7 @@ flat-timing-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	  if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
 	  for mode in $(FLAT_MODES); do \
 	    env $(FLAT_ENV) CORNER=$$corner MODE=$$mode CELL_LIBS="$$libs" \
-	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef SDC=$(dir $(TOP_SDC))$(TOP)_$$mode.sdc \
 	      REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
@@ -270,7 +271,7 @@ ABSTRACT_CHECK := python3 scripts/compare_abstract.py
 abstract_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 ABSTRACT_ENV = DESIGN=$(TOP) PARTITION=prs_engine PARTITION_CLOCKS=clk TOP_NETLIST=$(TOP_B)/final/$(TOP).v \
   PARTITION_NETLIST=$(TOP_ENGINE_VIEWS)/prs_engine.v TOP_SPEF=$(FLAT_DIR)/$(TOP).spef MACRO_LIBS='$(MACRO_LIBS)' \
-  SDC=constraints/$(TOP)_func.sdc
+  SDC=$(dir $(TOP_SDC))$(TOP)_func.sdc
 
 # abstract_run: corner, model, folder, more environment
 define abstract_run

@@ -12,7 +12,7 @@ F1125_VTS := R L SL
 F1125_VARS := BUILD=$(F1125_BUILD) RTL_FILES='$(F1125_RTL)' VTS='$(F1125_VTS)' \
   SDC=constraints/f1125/prs_engine.sdc TOP_SDC=constraints/f1125/prs_top.sdc \
   SETTINGS=flow/settings/prs_engine_f1125.tcl TOP_SETTINGS=flow/top/settings_f1125.tcl \
-  LIMITS=signoff/prs_engine_f1125.limits.toml
+  LIMITS=signoff/prs_engine_f1125.limits.toml CORE_PERIOD_NS=0.888888
 F1125_MAKE = $(MAKE) --no-print-directory $(F1125_VARS)
 
 # Any rule of the release flow on the grade: make f1125-finish-prs_engine,
@@ -38,3 +38,6 @@ $(F1125_BUILD)/designs/prs_engine.json: $(ECO_TREE)/done.sha scripts/grade_desig
 designs-f1125: $(F1125_DESIGNS)
 
 .PHONY: designs-f1125
+
+# COST OF THE GRADE
+include grade/cost.mk
