@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a speed grade's design description from a release's.
-
-The grade has the release's function, files and bench, so only the core
-clock's period and target and the flow's constraints change. Fails when the
-clock or the flow's constraints are not found in the input.
-"""
+"""Writes a speed grade's design description from a release's."""
 import argparse
 import json
 import sys

@@ -1,9 +1,5 @@
 source /opt/signoff/sdc.tcl
 
-# The 1.125 GHz speed grade (Plan, Release 1.3). Only the core clock's period
-# and the port budgets that follow from it differ from release 1.2's
-# constraints; shift and capture are the same.
-
 # CORE CLOCK
 create_clock -name clk -period 888.888 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]

@@ -1,10 +1,5 @@
 source /opt/signoff/sdc.tcl
 
-# The 1.125 GHz speed grade (Plan, Release 1.3). Only the core clock's period,
-# the bound of the crossings that count it and the chains' share of it differ
-# from release 1.2's constraints; the header, result and control budgets are
-# the same times, and shift and capture are the same.
-
 # CORE CLOCK
 create_clock -name clk -period 888.888 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]

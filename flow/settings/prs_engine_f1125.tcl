@@ -1,6 +1,3 @@
-# The 1.125 GHz speed grade of the partition (Plan, Release 1.3): release
-# 1.2's settings, floorplan, pins and grid, with SLVT cells freed for setup
-# repair alone (never for the tree, electrical repair or hold).
 # LIBRARIES
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
