@@ -273,16 +273,17 @@ readme-image-$(TOP): doc/images/$(TOP).png
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 
-# $(1) level, $(2) its build folder
+# $(1) level, $(2) its build folder, $(3) the hand-off folder and $(4) the
+# folder of the mode constraints, where they are not the release's
 define handoff_level
-	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(2)/final/$(1).gds $(2)/views/$(1).lef $(2)/views/$(1).v $(HANDOFF_DIR)/$(1)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef) $(HANDOFF_DIR)/$(1)/
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+	rm -rf $(or $(3),$(HANDOFF_DIR))/$(1) && mkdir -p $(or $(3),$(HANDOFF_DIR))/$(1)
+	cp $(2)/final/$(1).gds $(2)/views/$(1).lef $(2)/views/$(1).v $(or $(3),$(HANDOFF_DIR))/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef) $(or $(3),$(HANDOFF_DIR))/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(or $(4),constraints/)$(1)_$(mode).sdc) $(or $(3),$(HANDOFF_DIR))/$(1)/
 endef
 
 define handoff_list
-	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
+	@cd $(or $(1),$(HANDOFF_DIR)) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
 endef
 
 handoff: gds-eco-prs_engine views-eco-prs_engine gds-eco-$(TOP) views-eco-$(TOP) scan-map-eco-$(TOP)

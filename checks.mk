@@ -3,8 +3,8 @@
 # and the top's. SIM_RUN, the four-state simulator's compile-and-run command,
 # comes from the tools make include.
 CHECK_DIR := $(BUILD)/checks
-CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-CHECK_LIBS := $(SLOW_LIBS) $(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_SLVT_,$(lib))))
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(filter-out $(CELL_LEFS),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
+CHECK_LIBS := $(SLOW_LIBS) $(filter-out $(SLOW_LIBS),$(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_SLVT_,$(lib)))))
 SRAM_MODELS := sim/fakeram_256x64.v sim/fakeregfile_64x64.v
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 

@@ -61,12 +61,45 @@ proc repair_setup {args} {
     }
     puts "repair_setup: [llength $freed] cells freed for setup repair"
   }
+  # Hold cells stay as hold repair made them: freed cells could otherwise
+  # replace them, and a faster hold cell undoes its own repair.
+  set held {}
   if {[llength $freed] > 0} {
     unset_dont_use $freed
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
   }
   repair_timing -setup {*}$args
   if {[llength $freed] > 0} {
     set_dont_use $freed
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
+# HOLD REPAIR
+# A speed grade may bar further cells in hold repair alone (its settings'
+# hold_repair_barred), such as hold buffers whose delay grows more from the
+# fast to the slow corner. Without it this is repair_timing -hold as it
+# stands.
+proc repair_hold {args} {
+  set barred {}
+  if {[info exists ::hold_repair_barred]} {
+    set barred [get_lib_cells $::hold_repair_barred]
+    puts "repair_hold: [llength $barred] cells barred for hold repair"
+  }
+  if {[llength $barred] > 0} {
+    set_dont_use $barred
+  }
+  repair_timing -hold {*}$args
+  if {[llength $barred] > 0} {
+    unset_dont_use $barred
+    set_dont_use $::dont_use
   }
 }
 

@@ -69,7 +69,7 @@ report_corners cts_built
 repair_design -max_wire_length $max_wire_length \
   -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,7 @@ report_corners global_route
 # Setup and hold are judged here first, where a repair still costs little.
 global_route -start_incremental
 repair_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -39,5 +39,107 @@ designs-f1125: $(F1125_DESIGNS)
 
 .PHONY: designs-f1125
 
+# SIGN-OFF OF THE GRADE
+# The partition first, since the top's run reads its report as the level's.
+# The shift variants differ only in their power workload.
+F1125_PARTITION := gds-prs_engine views-prs_engine
+F1125_TOP := power_sources-$(TOP) gds-$(TOP) views-$(TOP)
+
+layout-f1125: eco-tree
+	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
+
+signoff-f1125-prs_engine: designs-f1125 macro-libs eco-tree
+	@$(F1125_MAKE) $(F1125_PARTITION)
+	signoff run signoff/prs_engine_f1125.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_f1125
+
+signoff-f1125-$(TOP): designs-f1125 macro-libs eco-tree
+	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
+	signoff run signoff/$(TOP)_f1125.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_f1125
+
+signoff-f1125-prs_engine_shift: designs-f1125 macro-libs eco-tree
+	@$(F1125_MAKE) $(F1125_PARTITION)
+	signoff run signoff/prs_engine_f1125_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_f1125_shift
+
+signoff-f1125-$(TOP)_shift: designs-f1125 macro-libs eco-tree
+	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
+	signoff run signoff/$(TOP)_f1125_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_f1125_shift
+
+.PHONY: layout-f1125 signoff-f1125-prs_engine signoff-f1125-$(TOP) signoff-f1125-prs_engine_shift signoff-f1125-$(TOP)_shift
+
+# OWN CHECKS ON THE GRADE
+# The project's checks of both levels in the grade's make, on its folders,
+# with the patched RTL, the grade's clock and the grade's sign-off run as the
+# reference of the top's view check.
+F1125_CHECK_MAKE = $(F1125_MAKE) XPROP_RTL=$(ECO_TREE)/rtl LIBERTY_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_f1125
+
+checks-f1125-prs_engine: eco-tree
+	@$(F1125_CHECK_MAKE) checks-prs_engine
+
+checks-f1125-$(TOP): eco-tree
+	@$(F1125_CHECK_MAKE) checks-$(TOP) group-skew-$(TOP)
+
+scan-map-f1125-$(TOP): eco-tree
+	@$(F1125_CHECK_MAKE) scan-map-$(TOP)
+
+.PHONY: checks-f1125-prs_engine checks-f1125-$(TOP) scan-map-f1125-$(TOP)
+
+# PICTURES
+# The README's pictures of both routed levels of the grade, at the scales of
+# the releases' own.
+F1125_CELL_LEFS := $(foreach vt,$(F1125_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+doc/images/prs_engine_f1125.png: $(F1125_BUILD)/prs_engine/finish/done.sha flow/image.tcl
+	@mkdir -p $(@D)
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(F1125_CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' RESOLUTION=0.25 \
+	  IN_DEF=$(abspath $(F1125_BUILD))/prs_engine/final/prs_engine.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(F1125_BUILD)/prs_engine/final/readme_image.log 2>&1 \
+	  || { tail -20 $(F1125_BUILD)/prs_engine/final/readme_image.log; exit 1; }
+
+doc/images/$(TOP)_f1125.png: $(F1125_BUILD)/$(TOP)/finish/done.sha flow/top/picture.tcl
+	@mkdir -p $(@D)
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(F1125_CELL_LEFS)' MACRO_LEFS=$(abspath $(F1125_BUILD))/prs_engine/views/prs_engine.lef \
+	  RESOLUTION=0.6 IN_DEF=$(abspath $(F1125_BUILD))/$(TOP)/final/$(TOP).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(F1125_BUILD)/$(TOP)/final/readme_image.log 2>&1 \
+	  || { tail -20 $(F1125_BUILD)/$(TOP)/final/readme_image.log; exit 1; }
+
+readme-images-f1125: doc/images/prs_engine_f1125.png doc/images/$(TOP)_f1125.png
+
+.PHONY: readme-images-f1125
+
+# MAKE SIGNOFF-F1125
+# The grade from a clean checkout: both layouts, the sign-off of both levels
+# and their shift variants, the own checks of both levels and the checks'
+# bad-input tests. Every step runs even when an earlier one fails.
+SIGNOFF_STEPS_F1125 := eco-tree designs-f1125 f1125-gds-prs_engine f1125-views-prs_engine f1125-image-prs_engine \
+  f1125-power_sources-$(TOP) f1125-gds-$(TOP) f1125-views-$(TOP) f1125-image-$(TOP) \
+  signoff-f1125-prs_engine signoff-f1125-$(TOP) signoff-f1125-prs_engine_shift signoff-f1125-$(TOP)_shift \
+  checks-f1125-prs_engine checks-f1125-$(TOP) test-checks
+
+signoff-f1125:
+	$(call signoff_steps,$(SIGNOFF_STEPS_F1125))
+
+.PHONY: signoff-f1125
+
+# HAND-OFF OF THE GRADE
+F1125_HANDOFF_DIR := $(BUILD)/handoff-f1125
+
+handoff-f1125: layout-f1125 scan-map-f1125-$(TOP)
+	@$(call handoff_level,prs_engine,$(F1125_BUILD)/prs_engine,$(F1125_HANDOFF_DIR),constraints/f1125/)
+	@$(call handoff_level,$(TOP),$(F1125_BUILD)/$(TOP),$(F1125_HANDOFF_DIR),constraints/f1125/)
+	@cp $(F1125_BUILD)/$(TOP)/scan_map/scan_map.csv $(F1125_BUILD)/$(TOP)/scan_map/scan_map.txt $(F1125_HANDOFF_DIR)/$(TOP)/
+	$(call handoff_list,$(F1125_HANDOFF_DIR))
+
+.PHONY: handoff-f1125
+
+# CONTINUOUS INTEGRATION
+# The grade's partition through global placement and the scan stitch, with
+# its design checks and sign-off's early run on that placement.
+ci-f1125: designs-f1125 macro-libs eco-tree
+	@$(F1125_MAKE) check-design-prs_engine check-floorplan-prs_engine
+	signoff run signoff/prs_engine_f1125.toml --early $(F1125_BUILD)/prs_engine/scan_stitch/scan_stitch.def \
+	  -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_engine_f1125
+
+.PHONY: ci-f1125
+
 # COST OF THE GRADE
 include grade/cost.mk

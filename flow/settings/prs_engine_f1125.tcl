@@ -7,10 +7,8 @@ set macro_cells {fakeram_256x64 fakeregfile_64x64}
 # barred, as are flops with an asynchronous control and latches, which have
 # no scan twin. The smallest sizes crowd the pins.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
-# SLVT is barred everywhere but in setup repair, which may take any SLVT cell
-# that the bars above leave free.
-set setup_repair_barred $dont_use
-set setup_repair_cells {*/*_ASAP7_75t_SL}
+# SLVT stays barred. With it freed for setup repair, the partition took 29
+# SLVT cells for 0.3 ps at route.
 lappend dont_use *_ASAP7_75t_SL
 
 # TIMING

@@ -121,6 +121,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $count ports buffered"
 
+# HEADER WIRE DELAY
+# A header input reaches its port register with no logic, and hold at FF
+# needs about 55 ps there. Hold cells cost 1.7 to 2.0 times their FF delay
+# at SS, where the header's setup pays for them, while a wire's delay is
+# the same at both corners. Where the settings ask for it, each header bit
+# runs from a buffer beside its pin up or down the west strip and back to
+# its register through a second buffer, and hold repair then adds cells only
+# for what the wire does not give.
+if {[info exists header_wire_delay]} {
+  lassign $header_wire_delay wire_ports wire_buffer wire_length
+  set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $wire_ports [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pins [[$bterm getNet] getITerms]
+    set port_buffer_inst [[lindex $pins 0] getInst]
+    if {[llength $pins] != 1 || [[$port_buffer_inst getMaster] getName] ne $port_buffer} {
+      error "cts: $port_buffer is not the only load of [$bterm getName]"
+    }
+    set net [[$port_buffer_inst findITerm Y] getNet]
+    lassign [$port_buffer_inst getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set far_y [expr {$y + $wire_length}]
+    if {$far_y > $die_top - 2 * $macro_halo} {
+      set far_y [expr {$y - $wire_length}]
+    }
+    set near [add_buffer header_wire_near_$count $wire_buffer $x $y $net [input_loads $net]]
+    set near_net [[$near findITerm Y] getNet]
+    add_buffer header_wire_far_$count $wire_buffer $x $far_y $near_net [input_loads $near_net]
+    incr count
+  }
+  puts "cts: $count header inputs run $wire_length um up or down the west strip and back"
+}
+
 # GROUP MUXES
 # Each group's mux stands in the middle of the spine under its column, where
 # its tree reaches both partitions' clock pins and the column's cells at
@@ -312,7 +349,7 @@ load_test_modes
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

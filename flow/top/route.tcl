@@ -26,7 +26,7 @@ report_top_corners global_route
 # scan paths into the control port, which no repair can meet.
 global_route -start_incremental
 repair_setup -setup_margin $setup_margin {*}$setup_repair_options -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,0 +1,131 @@
+# The supply feed points stand under the bumps of the current die, so they
+# are read from the layout flow's own list (make power_sources-prs_top).
+include = ["signoff/prs_top_f1125.limits.toml", "build/f1125/prs_top/power_sources/power_sources.toml"]
+design = "build/f1125/design.json"
+
+# The four scan clocks come from the test controller at fixed phases.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+# Release 1.3, the 1.125 GHz speed grade of the top: release 1.2's function
+# implemented again at the grade's clock on the grade's partition. The cost
+# record times release 1.2's layout against this file by -D; an early run
+# can point engine_views at other views of the partition.
+[vars]
+top = "build/f1125/prs_top"
+top_synth = "build/f1125/prs_top/synth"
+engine = "build/f1125/prs_engine"
+engine_views = "build/f1125/prs_engine/views"
+engine_report = "build/signoff/prs_engine_f1125/report.json"
+
+[files]
+synth = "$top_synth/prs_top.v"
+def = "$top/final/prs_top.def"
+gds = "$top/final/prs_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/f1125/prs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/f1125/prs_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/f1125/prs_top_capture.sdc"]
+
+# PORT BUDGETS
+# In functional mode every group carries clk, and the chains are timed on it
+# at the share of the period that the scan budget takes in shift.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+# MACROS
+[[macro]]
+name = "prs_engine"
+lef = "$engine_views/prs_engine.lef"
+gds = "$engine/final/prs_engine.gds"
+report = "$engine_report"
+lib = { slow = "$engine_views/prs_engine_slow.lib", typical = "$engine_views/prs_engine_typical.lib", fast = "$engine_views/prs_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+# Power counts the specification's figure per instance, so every role reads
+# a copy of the kit's typical view without its power groups.
+lib = { slow = "build/macro_libs/fakeram_256x64.lib", typical = "build/macro_libs/fakeram_256x64.lib", fast = "build/macro_libs/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+# Power counts the specification's figure per instance, so every role reads
+# a copy of the kit's typical view without its power groups.
+lib = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
+
+# CROSSINGS
+# In functional mode the chain ports carry no data, so their crossings come
+# first, ahead of the control port's own.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 no flop takes its scan input, so the chain inputs carry no data in functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl.u_port.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain's last flop drives its scan_out port, which the test controller reads only in shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each taken by a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses both synchronizers, and the tester drives the resets as data timed on the scan clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_port.request", "u_ctrl.u_core.busy", "u_ctrl.u_core.done", "u_ctrl.u_core.ready"]
+gated_by = ["u_ctrl.u_core.reset"]
+reason = "levels of the control request handshake, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_port.request_op", "u_ctrl.u_port.request_counter", "u_ctrl.u_port.request_bucket", "u_ctrl.u_port.request_word", "u_ctrl.u_core.read_data"]
+reason = "request fields are held while the request level is high and read data while the done level is high, and each is taken only after its level has passed the synchronizer"
+
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored (Interface, Ports)"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow, after synthesis"
+
+# POWER
+# Shift workload. The partition's own sign-off run measures functional power,
+# so each partition counts with power_mw of its shift run (prs_engine_f1125_shift),
+# its SRAMs at 0.1 mW included. The figure must follow that run.
+[power]
+mode = "shift"
+workload = "test=shift"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+macro_mw.prs_engine = 3.875
