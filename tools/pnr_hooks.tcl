@@ -4,3 +4,11 @@
 proc cts_skew_args {skew_ps} {
   return [list -max_skew $skew_ps]
 }
+
+# After detailed routing, the router repairs setup and hold on extracted
+# parasitics and routes its changes again. A route stage runs this only
+# where its settings ask for it; OpenROAD runs do without.
+proc routed_timing_repair {rounds setup_margin hold_margin setup_options} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -skip_design \
+    -repair_args $setup_options -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
