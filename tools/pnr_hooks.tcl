@@ -8,7 +8,13 @@ proc cts_skew_args {skew_ps} {
 # After detailed routing, the router repairs setup and hold on extracted
 # parasitics and routes its changes again. A route stage runs this only
 # where its settings ask for it; OpenROAD runs do without.
-proc routed_timing_repair {rounds setup_margin hold_margin setup_options} {
+# With late_clocks, a narrow miss at the end may also be met by clocking
+# late registers later.
+proc routed_timing_repair {rounds setup_margin hold_margin setup_options {late_clocks 0}} {
+  set extra {}
+  if {$late_clocks} {
+    lappend extra -all_gains
+  }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -skip_design \
-    -repair_args $setup_options -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+    -repair_args $setup_options -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$extra
 }
