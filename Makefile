@@ -387,7 +387,8 @@ signoff-1.1:
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the design checks of both levels; the partition
 # through global placement with its checks and equivalence; constraints and
-# taps of both levels before routing; the project's own checks.
+# taps of both levels before routing; the project's own checks; the grade's
+# partition through global placement with its early sign-off.
 CI_OUT := $(BUILD)/ci
 
 ci-lock:
@@ -415,7 +416,7 @@ ci-bench-eco-prs_engine: macro-libs eco-tree
 
 CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-bench-eco-prs_top ci-bench-eco-prs_engine bench-eco \
   bench-eco-frozen-rtl ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
-  bench-contexts test-checks xprop-$(TOP) scan-shift-$(DESIGN)
+  bench-contexts test-checks xprop-$(TOP) scan-shift-$(DESIGN) ci-f1125
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

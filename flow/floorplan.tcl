@@ -40,6 +40,10 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# A speed grade keeps the outline of its release (core_size in um).
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \

@@ -22,6 +22,7 @@ set layout_growth 1.19                           ;# cell area, scan netlist to r
 set utilization_tolerance 0.03                  ;# placed design against the target
 set aspect_ratio 1.83                           ;# core width over height
 set core_margin 2.16                            ;# die edge to core, a multiple of 0.27 and 0.048
+set core_size {145.908 80.19}                   ;# release 1.2's core, kept for the grade
 set spine_edge bottom
 set macro_halo 1.08                             ;# rows kept off each macro edge
 set pin_layer M5

@@ -47,6 +47,26 @@ detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_routin
 set violations [regexp -all -line {violation type} [exec cat $report_dir/drc.rpt]]
 puts "route: $violations violations left by the router"
 
+# REPAIR ON ROUTED WIRES
+# Hold repair before detailed routing works on estimates, and the header
+# inputs, whose setup and hold leave little room either way, came out up to
+# 9 ps short of hold once extracted. Where the settings ask for it, the
+# routed design is repaired on extracted wires and its changes routed again,
+# with the same bars as hold repair.
+if {[info exists routed_repair_rounds] && [llength [info procs routed_timing_repair]]} {
+  set barred {}
+  if {[info exists hold_repair_barred]} {
+    set barred [get_lib_cells $hold_repair_barred]
+    set_dont_use $barred
+  }
+  set late_clocks [expr {[info exists routed_repair_late_clocks] && $routed_repair_late_clocks}]
+  routed_timing_repair $routed_repair_rounds $setup_margin $hold_margin $setup_repair_options $late_clocks
+  if {[llength $barred] > 0} {
+    unset_dont_use $barred
+    set_dont_use $dont_use
+  }
+}
+
 save_stage route def
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

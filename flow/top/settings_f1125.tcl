@@ -99,7 +99,7 @@ set edge_spacing_min 1000                       ;# ps, between adjacent groups' 
 # PORTS
 set port_buffer BUFx2_ASAP7_75t_R
 set south_port_buffers 1                        ;# at the spine edge above the pin, before placement
-set header_wire_delay {hdr_* BUFx12f_ASAP7_75t_L 80}   ;# ports, buffer, um up or down the strip
+set header_wire_delay {hdr_* BUFx12f_ASAP7_75t_L 70}   ;# ports, buffer, um up or down the strip
 
 # CLOCK TREE
 # Clock wires are estimated as M5, where the tree is routed (19 ohm/um),
@@ -134,6 +134,8 @@ set trim_rounds 24
 set core_clock_period 888.888                   ;# ps
 set group_spread_max 50                         ;# ps, between group insertion delays
 set hold_margin 6                               ;# ps
+set routed_repair_rounds 3                       ;# on extracted wires after detailed routing
+set routed_repair_late_clocks 1                  ;# a narrow miss may clock late registers later
 # RVT hold buffers cost 1.9 to 2.0 times their fast-corner delay at the slow
 # corner, LVT ones 1.7 to 1.8, and the header inputs pay that in setup.
 set hold_repair_barred {*/BUF*_ASAP7_75t_R}
