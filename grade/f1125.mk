@@ -141,5 +141,21 @@ ci-f1125: designs-f1125 macro-libs eco-tree
 
 .PHONY: ci-f1125
 
+# HEADER PATHS OF THE LAYOUT
+# The worst header paths after the clock tree (placement parasitics) and
+# after routing (extracted wires) in the flow's own timing: setup at SS in
+# func, hold at FF in every mode. Run as make f1125-header-stage-paths.
+header-stage-paths: $(TOP_B)/route/done.sha
+	@mkdir -p $(TOP_B)/header
+	@for stage in cts route; do \
+	  env $(TOP_ENV) RESULT_DIR=$(abspath $(TOP_B))/header REPORT_DIR=$(abspath $(TOP_B))/header STAGE=$$stage \
+	    OUT=$(abspath $(TOP_B))/header/$$stage.rpt $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	    $(abspath scripts/header_stage_paths.tcl) > $(TOP_B)/header/$$stage.log 2>&1 \
+	    || { tail -5 $(TOP_B)/header/$$stage.log; exit 1; }; \
+	  grep -h "^header_stage_paths\|slack (" $(TOP_B)/header/$$stage.rpt; \
+	done
+
+.PHONY: header-stage-paths
+
 # COST OF THE GRADE
 include grade/cost.mk
