@@ -302,3 +302,114 @@ copies; one context has one pass in flight, so reading its flags at issue
 and writing them at P5 has no hazard; resets and the load clear both flags;
 the frozen items that the ECO must break are the netlist and its logic, and
 the ports, pins, pin order, outline, placement and clock tree can be kept.
+
+Release 1.3
+-----------
+
+The 1.125 GHz speed grade (Plan, Release 1.3: a 1.125 GHz speed grade) was
+reviewed with the requirements, the grade's limits beside the released ones,
+rows 1 to 19 and the release records, by working cases of ordinary
+operation, limits and mode changes and the budgets through it. Each row is a
+case that broke the grade's plan or its top limits as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 20
+     - The header budget was first set to 578 ps, 65% of the grade's
+       period. That took 34 ps from the outside of the requirement's 612 ps,
+       although the grade sits in the same slot and the route past the
+       packet buffer does not get shorter with the clock. The result
+       interface had already kept its time. With the upstream stage still at
+       612 ps, ``hdr_data`` into its port register is at about -47.6 ps on
+       the release 1.2 layout, while sign-off at 578 ps would read -13.6 ps
+       and pass once 13.6 ps were found.
+     - serious
+     - The grade's ``hdr_`` budget is 612 ps each way, the requirement's
+       time, in the grade's top limits. The integration notes state that
+       the interface budgets are the same times as release 1.2's.
+     - the release 1.2 top timed at the grade's constraints with ``hdr_``
+       at 612 ps reads -47.6 ps (runs, Grade 1.125 GHz: cost on the release
+       1.2 layouts). The lock check and the grade top's sign-off timing are
+       in the run of record (runs, Release 1.3).
+   * - 21
+     - No lever of the plan closed the header class. Its path is a port
+       buffer (41.3 ps at SS) and three or four hold cells (146.1 ps at SS)
+       into a port register, with no logic between. Hold repair takes back
+       2.5 times what SLVT gains there, a register stage has nothing to cut,
+       and a cut of the ``clk`` insertion gains about a quarter of the cut
+       (release 1.0 gained 17.4 ps from 58 to 74 ps of cut). The binding
+       hold is in shift and capture, on the scan clocks' longer entries, and
+       placement reads about +190 ps because the hold cells and the clock
+       derate come later.
+     - serious
+     - The plan names the header class as the grade's risk, with levers of
+       its own: the port registers' clock arrival within sign-off's window
+       for port registers, a shorter insertion to the west strip on ``clk``
+       and the scan clock entries together, and hold delay that varies less
+       between SS and FF than a cell's. The class is judged after the clock
+       tree and hold repair. If three well-founded attempts miss it, it
+       stays pending with its best figure.
+     - the header path's parts on release 1.2 at the grade (-47.6 ps, seven
+       hold cells of 162.1 ps at SS on the worst bit, +5.3 ps of hold at FF
+       in shift and capture, cost record) and on the grade's top after the
+       tree and after routing (runs, Release 1.3). Levers tried (Plan,
+       Release 1.3, Header class): SLVT hold cells -20.7 ps with hold at
+       -1.8 ps (not kept), RVT and LVT hold buffers -59.4 ps, LVT only
+       -51.9 ps, hold delay from wire -8.9 ps of setup and -9.1 ps of hold
+       at SS, the same with a repair on the routed wires -8.9 ps, at 70 um
+       with late registers clocked later -5.8 ps in the flow's timing.
+       Not closed: sign-off reads -11.0 ps on 44 bits, and the class stands
+       in the pending list with that figure.
+   * - 22
+     - A spine stage, if added, was to be "added to the credit loop". A
+       credit for each added stage without a matching queue slot overflows
+       the two-slot result queue while ``res_ready`` is low (the case of
+       row 1). One more slot per engine is 704 flops in the east strip and
+       takes group 3 from 29.2% to 30.4% of the scan flops.
+     - minor
+     - A link's credits stay equal to its queue depth, since the loop of
+       about 8 cycles still gives 0.25 results a cycle per engine against
+       the 0.125 needed. The order FIFO counts the stage, and every added
+       flop counts against its group's share (room for about 470 in
+       group 3).
+     - not needed, since no stage was added. The broadcast and the result
+       links pass on the release 1.2 layout at the grade (+115.5 and
+       +28.8 ps at the top, cost record) and on the grade's layout. The
+       group-share check runs on the grade's top (runs, Release 1.3).
+   * - 23
+     - With a spine stage the function would no longer match release 1.2
+       cycle for cycle. Credit return, the counter snapshot's bound on
+       headers in flight, ready after reset, the end of the clear walk and
+       the result latency all move, and the list of differences for the
+       chip left the latency out.
+     - minor
+     - If a stage is added, the grade's interface note gives its own cycle
+       figures, and the latency joins the differences in the integration
+       notes.
+     - not needed, since no stage was added. Release 1.2's cycle figures
+       stand, and the integration notes say so.
+
+The review also worked through these cases without finding a fault. A pass
+stays at six cycles, and 32 contexts cover the 7.4 or so that an engine would
+need even with added stage cycles. The order FIFO's 288 entries cover the
+272 headers that can be outstanding, and the reset stretch flushes the
+credits in flight. The partition's table read keeps about +61 ps at the
+grade, so the P3 fallback is not needed. At 423 ps the result budget leaves
+437.9 ps inside the top, and the port skew of 14.4 ps is well inside the
+44.4 ps bound. The stagger's edges and the spread between groups in test do
+not change. IR comes to about 0.59% plus leakage in the partition and 0.77%
+at the top, against 0.8% and 1.6%. The scaled SRAM figures lie above the
+kit's own 3.16 mW for a 256x64 at 1.125 GHz. Utilization, channels and
+outlines are unchanged. SLVT on the 6,300 or so spine buffers would come to
+about 17% of the top's cells, and ``make signoff-f1125`` takes about
+3.4 hours. The flat worst of release 1.2 into ``scan_out`` (+0.4 ps) falls
+to about -32 ps and belongs to the control and scan class of the first
+timing, where the cost record finds a chain end of ``u_column3`` at
+-31.9 ps.

@@ -78,6 +78,42 @@ the phases and the ``scan_en`` rule. The chip's test flow times its own side
 of the scan ports against those budgets and needs no timing view of the
 block in test.
 
+Release 1.3: the 1.125 GHz grade
+--------------------------------
+
+Release 1.3 adds a speed grade of the block for the chip's 1.125 GHz SKU:
+release 1.2's function, ports, outlines, floorplan, modes and scan stagger,
+implemented again at both levels with ``clk`` at 888.888 ps (Plan, Release
+1.3). ``make handoff-f1125`` gathers its views in ``build/handoff-f1125``,
+laid out as release 1.2's. Release 1.2 stays a product of its own, gathered
+by ``make handoff``.
+
+For the chip, these differ from release 1.2:
+
+- **Clock.** ``clk`` runs at 1.125 GHz in func. ``cfg_clk`` and the four
+  scan clocks stay at 200 MHz, and the stagger of the shift edges is
+  unchanged.
+- **Views.** Every view of both levels is new: GDS, netlist, SPEF, the
+  timing views at SS, TT and FF and the SDC of each mode (the func SDCs
+  give the grade's period, and the partition's port budgets are 489 ps in
+  and 444 ps out, 55% and 50% of it). The partition's LEF keeps release
+  1.2's outline, pins and pin order, and the top's outline, bumps, pins and
+  pin order are release 1.2's.
+- **Chain map.** The chains are stitched again on the new placement, so
+  ``scan_map.csv`` differs in the order of flops within a chain and in the
+  measured insertion delays. Ports, groups, clock ports, offsets and the
+  ``scan_en`` protocol are unchanged.
+- **Power.** The SRAMs are counted at 3.18 mW for each 256x64 and 2.12 mW
+  for each 64x64 in func, their figures scaled to the grade's clock, and at
+  0.1 mW in shift. The top takes SLVT cells in setup repair, which raises
+  its leakage (runs, Release 1.3).
+
+These do not change: the interface budgets, which are the same times as
+release 1.2's (``hdr_`` 612 ps and ``res_`` 423 ps each way, ``cfg_`` and
+every port in test 2.0 ns); the ports, pins and bumps; and every cycle
+figure of the interface (result latency, credit return, ready after reset
+and the end of the clear walk), because the grade adds no register stage.
+
 Release 1.2
 -----------
 

@@ -1015,3 +1015,415 @@ change. The top keeps its netlist, placement and routing. It is signed off
 again on the ECO'd partition's GDS and timing views, and its layout would
 change only through a scripted top ECO where a report of that run gave a
 reason.
+
+Release 1.3: a 1.125 GHz speed grade
+------------------------------------
+
+The chip's faster SKU runs the ingress pipelines at 1.125 GHz (888.888 ps).
+Release 1.3 is a speed grade of the block for it. The grade keeps the
+function, ports, outlines, floorplan, modes and scan stagger of release 1.2,
+and both levels are implemented again at the faster clock from synthesis on.
+It is a second product of the same source. Release 1.2 stays as it is, and
+``make signoff`` still builds and signs it off at 1.0625 GHz.
+
+The function is that of release 1.2, the RTL of release 1.1 with the
+release 1.2 patch as the ECO tree holds it, with the same bench, model and
+throughput goal. P0 to P5 already fill the six cycles of a pass, so no
+register stage can be added inside an engine. The grade is not a timing ECO
+on the release 1.2 layout, because the top's broadcast and result links must
+be buffered again for the shorter cycle, and that needs a new placement.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Grade
+   * - Sign-off configurations
+     - ``signoff/prs_engine_f1125.toml`` and ``signoff/prs_top_f1125.toml``,
+       with the fixed limits in ``signoff/prs_engine_f1125.limits.toml`` and
+       ``signoff/prs_top_f1125.limits.toml``
+   * - Shift power variants
+     - ``signoff/prs_engine_f1125_shift.toml`` and
+       ``signoff/prs_top_f1125_shift.toml``
+   * - Constraints
+     - ``constraints/f1125/``, one file per level and mode as for the
+       releases
+   * - Flow settings
+     - ``flow/settings/prs_engine_f1125.tcl`` and
+       ``flow/top/settings_f1125.tcl``
+   * - Make rules and build folder
+     - ``grade/f1125.mk`` and ``build/f1125``
+   * - Make targets
+     - ``layout-f1125``, ``signoff-f1125``, ``handoff-f1125``,
+       ``f1125-cost`` and ``ci-f1125``, and any target of the release flow
+       behind ``f1125-`` (``f1125-gds-prs_top``)
+   * - Levels, instances, clocks, modes and ports
+     - as release 1.2
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Grade
+     - Release 1.2
+   * - ``clk`` in func
+     - 888.888 ps
+     - 941.176 ps
+   * - Scan clocks in shift and capture, ``cfg_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``hdr_``, each way
+     - 612 ps, 249 ps left inside the top
+     - 612 ps, 301 ps left inside the top
+   * - ``res_``, each way
+     - 423 ps, 438 ps left inside the top
+     - 423 ps, 490 ps left inside the top
+   * - ``cfg_`` and ``scan_``
+     - 2.0 ns
+     - 2.0 ns
+   * - Uncertainty, setup and hold
+     - 28 ps and 8 ps
+     - 28 ps and 8 ps
+   * - OCV
+     - 5%
+     - 5%
+   * - Static IR, partition and top
+     - 0.8% and 1.6%
+     - 0.6% and 1.8%
+
+The header and result interfaces keep the requirement's times. The grade sits
+in the same slot of the chip, so the upstream route past the packet buffer is
+as long as before and does not shrink with the clock. The header's 612 ps
+becomes 69% of the period instead of 65%, and the time left inside the top
+after the header pins falls from 301 ps to 249 ps. For the chip the interface
+budgets are the same times as release 1.2's.
+
+The IR target stays 3% per rail at 1.25 times the peak functional load, now
+at 1.125 GHz, which is 2.4% at the workload's own power. Release 1.2's
+partition measured 0.56% against its 0.6% share, and its drop grows with the
+frequency and with any SLVT leakage. The top measured 0.73% against 1.8%
+(runs, Release 1.2). We therefore move 0.2% of the split from the top to the
+partition.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's port budgets follow from the top's column stages as in
+release 1.2. With 28 ps of uncertainty and 47 ps of skew between a column
+stage and a port register, 889 - 28 - 47 = 814 ps of each cycle are shared
+between the two sides. The skew stays at release 1.2's 47 ps, a little above
+the 44.4 ps (5% of the period) that sign-off now allows at the top's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Direction
+     - Top's share
+     - Skew
+     - Partition's share
+     - Partition budget
+   * - Into the partition
+     - 442 ps
+     - 47 ps
+     - 372 ps
+     - 489 ps (55%)
+   * - Out of the partition
+     - 397 ps
+     - 47 ps
+     - 417 ps
+     - 444 ps (50%)
+
+The budgets keep release 1.2's shares of the period, so a port path of the
+partition loses 23 to 25 ps at the grade rather than the whole 52.3 ps. In
+func the chains are timed at the scan budget's share of the period, which is
+2.3 / 5.0 x 889 = 409 ps at the partition's ports and 2.0 / 5.0 x 889 =
+356 ps at the top's.
+
+What the grade costs, measured first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the grade's own layout we timed the routed release 1.2 databases at
+the grade's constraints and limits, at both levels and flat, and sorted the
+endpoints into classes (runs, Grade 1.125 GHz: cost on the release 1.2
+layouts, ``make f1125-cost``). Only functional setup at SS fails. Worst
+setup slack at SS in func, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Class
+     - Partition
+     - Top
+     - Flat
+   * - Partition inside
+     - +32.7
+     - n/a
+     - +32.7
+   * - Partition ports
+     - +26.5
+     - +138.7
+     - +143.6
+   * - Header
+     - n/a
+     - -47.6 (289 of 290 bits)
+     - -41.1 (290 of 290)
+   * - Broadcast
+     - n/a
+     - +115.5
+     - +125.1
+   * - Result links
+     - n/a
+     - +28.8
+     - +34.3
+   * - Control and scan ports
+     - +225.5
+     - +25.7
+     - -31.9 (4 chain ends into ``scan_out``)
+
+At the top only the header class fails. The partition keeps +26.5 ps instead
+of the -2.5 ps that a loss of the whole 52.3 ps would give, because its port
+budgets are shares of the period. Flat timing also fails four chain ends into
+``scan_out``, whose share of the period shrank from 376 to 356 ps. No class
+fails hold in any mode at either corner.
+
+Cells and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels read the SLVT libraries, and SLVT cells are barred in synthesis,
+placement repair, the clock tree and hold repair. Only setup repair at the top
+may take them. The flow's setup repair procedure frees them for its own call
+and bars them again afterwards. While they are free it holds every hold cell
+untouched, because in the first top layout setup repair had swapped hold
+cells to SLVT, and hold at FF then failed by 1.8 ps.
+
+The partition keeps SLVT barred in setup repair as well. With SLVT freed its
+first layout took 29 SLVT cells for 0.3 ps at route (+29.4 ps against
++29.1 ps without). The SLVT share of each level is measured by the project's
+cell-share check against the 35% limit.
+
+Hold repair at the top takes no RVT buffers. From the kit's SS and FF Liberty
+at light load, an RVT buffer is 1.9 to 2.0 times slower at SS than at FF and
+an LVT buffer 1.7 to 1.8 times. The header pays the SS delay of its hold
+cells in setup.
+
+Levers
+~~~~~~
+
+We try the levers in this order and judge each at placement or global route
+on the worst paths of its class:
+
+1. Synthesis and repair at the grade's clock, with the released RVT and LVT
+   cells.
+2. SLVT cells in setup repair at the top, on the paths that need them.
+3. Placement and clock: the west strip's first stage, the column stages, the
+   result links' registers near the east strip, and the clock tree's
+   insertion, since a 5% derate costs less on a shorter tree.
+4. An RTL change, only where a report of the grade's own runs shows that a
+   class cannot close by the levers above.
+
+The one RTL change allowed is a register stage on the spine for the
+broadcast or the result links, as a patch on top of release 1.2's, in the
+top only. With such a stage a link's credits stay equal to its queue depth,
+the order FIFO counts the stage, and every added flop counts against its
+stagger group's share (group 3 has room for about 470). The grade's
+interface note would then give the cycle figures that change, and they would
+join the differences for the chip.
+
+The header class is judged after the clock tree and hold repair and again
+after routing. Placement reads it at about +190 ps, because the hold cells
+and the clock derate come later.
+
+How each class closes
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the grade's first layouts. The run of record
+gives the final ones (runs, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Class
+     - What closes it
+     - Figure
+   * - Partition inside and ports
+     - Lever 1 alone, SLVT barred
+     - +29.1 ps at route
+   * - Broadcast and result links
+     - Lever 1, no spine stage
+     - pass on release 1.2 at the grade and on the grade's layout
+   * - Control and scan ports
+     - South ports buffered at the spine edge before placement
+     - -23.1 ps into ``scan_out[87]`` at route before the fix, met after
+   * - Header
+     - Not closed: hold delay from wire, then a repair on the routed wires
+     - -11.0 ps at sign-off, 44 bits (pending)
+
+The broadcast and the result links need no spine register stage. The grade
+therefore has no RTL change, and the cycle figures of release 1.2 stand.
+
+In the grade's first top layout the chain outputs of the south row ran out
+to the west strip and back. Engine 4's chain 7 leaves its partition pin at
+x = 88 um, but its 8 repair buffers were legalized at x = 22 um, about
+150 ps in all, and ``scan_out[87]`` failed by 23.1 ps at route. Placement had
+put the repair buffers over the south partition, where no cell can stand, and
+legalization moved them to the nearest free rows, in the west strip. Each
+south port now gets its buffer at the spine edge above its pin before
+placement (``south_port_buffers`` in the top's settings). The net from the
+partition pin then stays in the spine, and one wire crosses the partition on
+M7 to the pin. Release 1.2's top has the same detour (``u_engine4``
+``scan_out[7]`` runs through x = 22 um) and passes there only because its
+period is longer.
+
+Header class
+~~~~~~~~~~~~
+
+The header class is the grade's named risk. Its path has no logic. A header
+bit runs from its port buffer through hold cells into a port register in the
+west strip. The input delay counts from a reference register at the mean
+clock arrival, which shares no credited clock path with the port register, so
+the 5% derate acts on both whole insertions. On about 580 ps of insertion
+this costs about 55 ps of setup at SS and about 30 ps of hold at FF, and the
+hold cells that cover the FF hold are paid again at SS in setup.
+
+We judged each lever after the clock tree and hold repair and after routing,
+with the flow's timer, setup at SS in func and the worst hold of every mode
+and corner. Each layout is a whole build of the top at the grade's clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Layout
+     - Setup
+     - Hold
+   * - Release 1.2 at the grade (sign-off, cost record)
+     - -47.6 ps
+     - +5.3 ps
+   * - First grade layout, hold cells swapped to SLVT by setup repair
+     - -20.7 ps
+     - -1.8 ps
+   * - Hold repair with RVT and LVT buffers
+     - -59.4 ps
+     - +1.4 ps
+   * - Hold repair with LVT buffers only
+     - -51.9 ps
+     - +8.6 ps
+   * - Hold delay from wire, 80 um up or down the strip and back
+     - -8.9 ps
+     - -9.1 ps
+   * - The same at 60 um, the two wires held from repair
+     - -33.0 ps
+     - +3.8 ps
+   * - Wire of 80 um, then a repair on the routed wires
+     - -8.9 ps
+     - +4.3 ps
+   * - Wire of 64 um and of 70 um, the same repair
+     - -6.6 and -5.2 ps
+     - +6.1 and +1.6 ps
+   * - Wire of 80 um, the repair also clocking late registers later
+     - -8.9 ps
+     - +4.8 ps
+   * - Kept: wire of 70 um, the repair clocking late registers later, the
+       release 1.2 outline
+     - -5.8 ps
+     - +6.5 ps
+
+The first layout is not kept, because its SLVT hold cells go against the
+policy above and it still fails hold.
+
+A wire gives hold delay that varies less between SS and FF than a cell's.
+ASAP7 has one set of RC rules, so a routed wire has the same delay at both
+corners, while a cell's delay grows 1.7 to 2.0 times from FF to SS. In the
+kept layout each header bit leaves a ``BUFx12f_ASAP7_75t_L`` beside its pin,
+runs 70 um up or down the west strip and comes back to a second one that
+drives the port register. Hold repair then adds cells only for what the wire
+does not give. The hold repair before detailed routing works on estimates,
+and the wire layout came out up to 9 ps short of hold at SS once extracted,
+so the routed design is repaired on extracted wires and its changes routed
+again. Held from repair, the two wires kept all their delay but hold repair
+then put its cells on the port's own net, in RVT, and setup fell to
+-33.0 ps. Clocking late registers later gained little (-8.9 ps at 80 um, with
+a smaller total).
+
+The class is still open. Sign-off timing of the kept layout reads -11.0 ps
+on 44 of 19,622 endpoints, -110.7 ps in all (``hdr_data[245]`` into
+``u_ingress.port_data[277]``), and it stands in the pending list with that
+figure. What limits it is the reference register of the input delay: it
+sits at the mean clock arrival and shares no credited clock path with the
+port register, so the derate on both insertions takes about 55 ps of setup,
+and the hold delay that the same bits need at FF is paid again at SS. The
+figures of the run of record are in runs, Release 1.3.
+
+The other levers gain too little:
+
+- Moving the port registers' clock earlier within sign-off's port-register
+  window (44.4 ps) saves hold cells at FF, but the tree's own delay grows
+  about 1.8 times from FF to SS, as the hold cells' does. The setup lost at
+  SS nearly cancels the gain, which we estimate at about 4 ps.
+- LVT port registers trade 5 ps of setup for 3.6 ps of FF hold time, with no
+  net gain.
+- The top's tree is balanced against the partitions' insertion, so a shorter
+  partition tree would shorten every group. A stronger partition tree did not
+  shorten it (latency 124 to 273 ps against 115 to 252 ps) and was dropped.
+
+Power
+~~~~~
+
+The requirement's SRAM figures are active power at 1.0625 GHz. At the grade
+they scale with the frequency, and shift power is unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level
+     - Mode
+     - SRAMs
+     - Macro power
+   * - ``prs_engine``
+     - func
+     - 4 x 3.18 + 4 x 2.12 mW
+     - 21.2 mW
+   * - ``prs_engine``
+     - shift
+     - 8 x 0.1 mW
+     - 0.8 mW
+   * - ``prs_top``
+     - func
+     - 8 partitions x 21.2 mW
+     - 169.6 mW
+   * - ``prs_top``
+     - shift
+     - 64 x 0.1 mW
+     - 6.4 mW
+
+As for the releases these figures rest on abstract models and every result
+that uses them is an estimate. Leakage rises with the SLVT cells that setup
+repair takes at the top, and the grade's sign-off power run gives the figure
+(runs, Release 1.3).
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-f1125`` rebuilds the grade from a clean checkout and signs off
+both levels with their shift variants and the project's own checks. ``make
+signoff`` keeps signing off release 1.2. ``make ci-f1125`` takes the grade's
+partition through global placement and the scan stitch, with its design
+checks and sign-off's early run. ``make handoff-f1125`` writes the grade's
+views and chain map, and the integration notes list what differs for the
+chip: the clock, the views, the chain map, power and any pins that moved. A
+class that three different, well-founded attempts do not close stays on the
+pending list with its best figure and its cause, and the rest of the grade
+goes on.

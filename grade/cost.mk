@@ -113,5 +113,28 @@ f1125-cost:
 	@$(MAKE) --no-print-directory f1125-cost-prs_top
 	@$(MAKE) --no-print-directory f1125-cost-header f1125-cost-classes
 
-.PHONY: f1125-cost f1125-cost-inputs f1125-cost-prs_engine f1125-cost-prs_top f1125-cost-flat f1125-cost-endpoints \
+# THE GRADE'S OWN LAYOUT
+# The same classes and header parts on the grade's sign-off runs of both
+# levels (make signoff-f1125), for the table of before and after.
+F1125_AFTER_DIR := $(BUILD)/f1125-after
+F1125_AFTER_RUNS ?= $(SIGNOFF_DIR)
+after_facts = $(foreach mode,$(COST_MODES),$(foreach corner,SS FF, \
+  --facts $(1):$(mode):$(corner):$(F1125_AFTER_RUNS)/$(2)/timing/$(mode)/$(corner)/sta.tsv))
+
+f1125-after:
+	@mkdir -p $(F1125_AFTER_DIR)/header
+	@for mode in $(COST_MODES); do for corner in $(COST_HEADER_CORNERS); do \
+	  env RUN=$(abspath $(F1125_AFTER_RUNS))/$(TOP)_f1125/timing/$$mode/$$corner \
+	    OUT=$(abspath $(F1125_AFTER_DIR))/header/$${mode}_$$corner.rpt \
+	    $(COST_TRACE_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/grade_cost_header.tcl \
+	    > $(F1125_AFTER_DIR)/header/$${mode}_$$corner.log 2>&1 || { tail -5 $(F1125_AFTER_DIR)/header/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^grade_cost_header" $(F1125_AFTER_DIR)/header/$${mode}_$$corner.log; \
+	done; done
+	python3 scripts/grade_cost_header.py $(foreach mode,$(COST_MODES),$(foreach corner,$(COST_HEADER_CORNERS), \
+	  $(mode):$(corner):$(F1125_AFTER_DIR)/header/$(mode)_$(corner).rpt)) > $(F1125_AFTER_DIR)/header/parts.txt
+	python3 scripts/grade_cost_classes.py --csv $(F1125_AFTER_DIR)/classes.csv \
+	  $(call after_facts,partition,prs_engine_f1125) $(call after_facts,top,$(TOP)_f1125) > $(F1125_AFTER_DIR)/classes.txt
+	@cat $(F1125_AFTER_DIR)/header/parts.txt $(F1125_AFTER_DIR)/classes.txt
+
+.PHONY: f1125-after f1125-cost f1125-cost-inputs f1125-cost-prs_engine f1125-cost-prs_top f1125-cost-flat f1125-cost-endpoints \
   f1125-cost-header f1125-cost-classes

@@ -5,6 +5,7 @@ import sys
 
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 HOLD_CELL = re.compile(r"^hold\d+/")
+WIRE_CELL = re.compile(r"^header_wire_(near|far)_\d+/")
 
 
 def fail(message):
@@ -55,23 +56,30 @@ def parts(text, source):
         "input_delay": table[delay_at][0],
     }
 
-    # Data side: every cell up to the first hold cell counts with the port
-    # buffer, every one from there with the hold cells.
+    # Data side: each cell's delay with its wire counts with the hold cells,
+    # with the grade's wire buffers or, for any other cell, with the port
+    # buffer.
     cells = table[delay_at + 1:arrived]
-    data_end = cells[-1][1]
-    first_hold = next((index for index, row in enumerate(cells) if HOLD_CELL.match(row[2].lstrip("^v "))), None)
-    if first_hold is None:
-        before = data_end
-        holds = []
-    else:
-        before = cells[first_hold - 1][1]
-        holds = [row for row in cells[first_hold:] if HOLD_CELL.match(row[2].lstrip("^v "))]
-        others = [row[2] for row in cells[first_hold:-1] if not HOLD_CELL.match(row[2].lstrip("^v "))]
-        if others:
-            fail(f"{source}: cells other than hold cells behind the first hold cell: {others}")
-    result["port_buffer"] = before - table[delay_at][1]
-    result["hold_cells"] = data_end - before
-    result["hold_count"] = len(holds)
+    previous = table[delay_at][1]
+    sums = {"hold": 0.0, "wire": 0.0, "port": 0.0}
+    counts = {"hold": 0, "wire": 0}
+    for row in cells:
+        name = row[2].lstrip("^v ")
+        step = row[1] - previous
+        previous = row[1]
+        if HOLD_CELL.match(name):
+            sums["hold"] += step
+            counts["hold"] += 1
+        elif WIRE_CELL.match(name):
+            sums["wire"] += step
+            counts["wire"] += 1
+        else:
+            sums["port"] += step
+    result["port_buffer"] = sums["port"]
+    result["hold_cells"] = sums["hold"]
+    result["hold_count"] = counts["hold"]
+    result["wire_cells"] = sums["wire"]
+    result["wire_count"] = counts["wire"]
     result["arrival"] = table[arrived][1]
 
     # Capture side
@@ -130,8 +138,9 @@ def main():
         ("Reference pin", lambda part: part["reference_pin"]),
         ("Reference arrival", lambda part: f"{part['reference_arrival']:.1f}"),
         ("Input delay", lambda part: f"{part['input_delay']:.1f}"),
-        ("Port buffer and pin wire", lambda part: f"{part['port_buffer']:.1f}"),
+        ("Port buffer, pin wire and other cells", lambda part: f"{part['port_buffer']:.1f}"),
         ("Hold cells", lambda part: f"{part['hold_cells']:.1f} ({part['hold_count']})"),
+        ("Wire buffers and their wires", lambda part: f"{part['wire_cells']:.1f} ({part['wire_count']})"),
         ("Capture clock at the port register", lambda part: f"{part['capture_arrival']:.1f}"),
         ("Uncertainty", lambda part: f"{part['uncertainty']:.1f}"),
         ("Reconvergence pessimism", lambda part: f"{part['pessimism']:.1f}"),
