@@ -596,6 +596,15 @@ are open or checked only in part:
   612 ps budget, and the chip's ``clk`` at the header source must stay
   within those margins of the block's 0.539 ns (SS) and 0.320 ns (FF)
   insertion delay.
+- **The grade's top (release 1.3).** The run of record of the 1.125 GHz
+  grade (make signoff-f1125, d6abae4) gave SIGNOFF PASS for its partition
+  and SIGNOFF OPEN for its top on the same crossings row and on the header
+  class: 44 header bits miss setup at SS in func by up to 11.0 ps (-110.7 ps
+  in all; flat timing -9.8 ps), with hold +6.1 ps at FF in func and +5.2 ps
+  in shift and capture. Until the class closes, a header source at 1.125 GHz must
+  arrive 11.0 ps inside the 612 ps budget for the grade's top to meet
+  setup; every other
+  interface of the grade meets its budget (runs, Release 1.3).
 - **DRC on a sample.** The DRC deck ran on 308 of the die's 1,540 windows
   and found nothing beyond the rules that stock blocks break too (make
   signoff, 94ab3e2). The other windows were not checked.

@@ -1247,8 +1247,9 @@ and the clock derate come later.
 How each class closes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the grade's first layouts. The run of record
-gives the final ones (runs, Release 1.3).
+The figures below come from the grade's first layouts, with the run of
+record's sign-off figure beside them where it differs (make signoff-f1125,
+d6abae4; runs, Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -1259,7 +1260,7 @@ gives the final ones (runs, Release 1.3).
      - Figure
    * - Partition inside and ports
      - Lever 1 alone, SLVT barred
-     - +29.1 ps at route
+     - +29.1 ps at route; +25.7 ps at sign-off (run of record)
    * - Broadcast and result links
      - Lever 1, no spine stage
      - pass on release 1.2 at the grade and on the grade's layout

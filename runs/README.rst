@@ -480,6 +480,50 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `f1125-cost`_
+     - prs_engine, prs_top, flat (release 1.2 at 1.125 GHz)
+     - 171269f
+     - timing of release 1.2's routed databases at the grade's limits
+     - -47.6 top (header), -41.1 flat; partition +26.5
+     - -7,300 top header
+     - +8.5 partition, +5.3 top (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-1.3`_ (make signoff-f1125, SIGNOFF PASS)
+     - prs_engine_f1125
+     - d6abae4
+     - sign-off from a clean checkout
+     - 0 (setup slack +25.7)
+     - 0
+     - +8.1
+     - 0
+     - 0 on 36 of 144 windows
+     - 9,277 synthesized, 12,510 placed
+     - 12,696 um2 die
+   * - `release-1.3`_ (make signoff-f1125, SIGNOFF OPEN on crossings and slack)
+     - prs_top_f1125
+     - d6abae4
+     - sign-off from a clean checkout
+     - -11.0 (header inputs, 44 endpoints)
+     - -110.7
+     - +5.2 at FF
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,088 synthesized, 38,181 placed
+     - 150,702 um2 die
+   * - `release-1.3`_ (signoff run --release)
+     - prs_engine_f1125, prs_top_f1125
+     - d6abae4
+     - release bars: prs_engine_f1125 SIGNOFF PASS; prs_top_f1125 SIGNOFF FAIL on crossings and slack
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -511,3 +555,5 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _release-1.1: release-1.1.rst
 .. _eco-extension-label: eco-extension-label.rst
 .. _release-1.2: release-1.2.rst
+.. _f1125-cost: f1125-cost.rst
+.. _release-1.3: release-1.3.rst

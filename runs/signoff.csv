@@ -29,6 +29,21 @@ prs_engine_eco,setup_slack_ns,0.049789
 prs_engine_eco,synth_cells,9292
 prs_engine_eco,timed_endpoints,32202
 prs_engine_eco,wire_length_um,130254
+prs_engine_f1125,bench_hdr_per_kcycle,1000
+prs_engine_f1125,bench_window_end_ns,5693
+prs_engine_f1125,bench_window_start_ns,3029
+prs_engine_f1125,cell_area_um2,2391.11
+prs_engine_f1125,core_area_um2,11700.4
+prs_engine_f1125,die_area_um2,12695.8
+prs_engine_f1125,excepted_endpoints,0
+prs_engine_f1125,exceptions,2
+prs_engine_f1125,hold_slack_ns,0.008107
+prs_engine_f1125,period_ns,0.888888
+prs_engine_f1125,power_mw,26.7012
+prs_engine_f1125,setup_slack_ns,0.025678
+prs_engine_f1125,synth_cells,9277
+prs_engine_f1125,timed_endpoints,32202
+prs_engine_f1125,wire_length_um,130512
 prs_top,bench_hdr_per_kcycle,1000
 prs_top,bench_window_end_ns,5892
 prs_top,bench_window_start_ns,3066
@@ -61,3 +76,19 @@ prs_top_eco,setup_slack_ns,0.004734
 prs_top_eco,synth_cells,19119
 prs_top_eco,timed_endpoints,68390
 prs_top_eco,wire_length_um,724112
+prs_top_f1125,bench_hdr_per_kcycle,1000
+prs_top_f1125,bench_window_end_ns,5693
+prs_top_f1125,bench_window_start_ns,3029
+prs_top_f1125,cell_area_um2,5552.33
+prs_top_f1125,core_area_um2,150702
+prs_top_f1125,die_area_um2,150702
+prs_top_f1125,excepted_endpoints,784
+prs_top_f1125,exceptions,14
+prs_top_f1125,hold_slack_ns,0.005178
+prs_top_f1125,max_delays_ns,6.78889
+prs_top_f1125,period_ns,0.888888
+prs_top_f1125,power_mw,231.643
+prs_top_f1125,setup_slack_ns,-0.011015
+prs_top_f1125,synth_cells,19088
+prs_top_f1125,timed_endpoints,68390
+prs_top_f1125,wire_length_um,732999
