@@ -131,8 +131,27 @@ Power beside release 1.2 (runs, Release 1.2; the SRAMs count 3.18 and
 Leakage at TT in the grade is 0.0044 mW in a partition and 0.0315 mW at
 the top; its rise is the top's 330 SLVT cells (1.0% of its cells) that
 setup repair used, since the partition has none. Release 1.2's leakage was
-not written into its record, and its databases were not rebuilt in this
-session, so the rise is named and not measured.
+not written into its record, and its databases were not rebuilt for this
+record, so the rise is named and not measured.
+
+Excerpts of the top's sign-off report (run of record)::
+
+    OPEN  crossings    2 of 3 items passed, 422 s
+            error run: mode capture: no clock of the SDC reaches a register [open: tool: ...]
+    OPEN  slack        53 of 54 items passed, 901 s
+            fail setup/func/SS: -0.011015 ns (at least 0), hdr_data[245] to u_ingress.port_data[277]$_DFF_P_/D; 44 of 19622 endpoints miss, by 0.1107 ns in all [open: design: ...]
+    PASS  clocks       36 of 36 items passed, 1842 s
+    PASS  ir           2 of 2 items passed, 1562 s
+    PASS  drc          3 of 3 items passed, 2390 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+    SIGNOFF OPEN prs_top_f1125 (not signed off): 27 passed; open: crossings, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+and of the partition's::
+
+    PASS  slack        54 of 54 items passed, 115 s
+    PASS  clocks       15 of 15 items passed, 319 s
+    PASS  ir           2 of 2 items passed, 523 s
+    SIGNOFF PASS prs_engine_f1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Own checks on the grade
 -----------------------
@@ -250,4 +269,4 @@ Not checked or not met
   the top. LVS only by tracing.
 - Release 1.2's leakage for the comparison (above).
 - The cost record was committed after the grade's first layouts had been
-  started, not before them as the issue asked.
+  started, not before them as the grade's plan had it.
