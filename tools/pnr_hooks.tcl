@@ -18,3 +18,11 @@ proc routed_timing_repair {rounds setup_margin hold_margin setup_options {late_c
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -skip_design \
     -repair_args $setup_options -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$extra
 }
+
+# Routing layers and lengths of chosen nets, which the router and the
+# repairs keep to: the header's wire legs take one pair of layers and a
+# length within a narrow band, so that every bit's wire has the same
+# resistance per micron and the same length. OpenROAD runs do without.
+proc hold_net_routing {net_names layers min_um max_um} {
+  set_net_routing -layers $layers -min_length $min_um -max_length $max_um [get_nets $net_names]
+}
