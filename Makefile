@@ -361,11 +361,13 @@ signoff-$(TOP)_shift: gds-$(TOP) macro-libs
 	signoff run signoff/$(TOP)_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_shift
 
 # Each step's time goes into the summary, and the whole run's at its end.
+# A step runs with make -k, so that a failing check does not hide the
+# verdicts of the checks after it; the step still fails at its end.
 define signoff_steps
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; begin=$$(date +%s); for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -k $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
 	    echo "signoff: $$step pass, $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "signoff: $$step FAIL, $$(( $$(date +%s) - start )) s, see $(SIGNOFF_DIR)/$$step.log"; status=1; \

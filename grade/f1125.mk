@@ -73,10 +73,10 @@ signoff-f1125-$(TOP)_shift: designs-f1125 macro-libs eco-tree
 F1125_CHECK_MAKE = $(F1125_MAKE) XPROP_RTL=$(ECO_TREE)/rtl LIBERTY_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_f1125
 
 checks-f1125-prs_engine: eco-tree
-	@$(F1125_CHECK_MAKE) checks-prs_engine
+	@$(F1125_CHECK_MAKE) -k checks-prs_engine
 
 checks-f1125-$(TOP): eco-tree
-	@$(F1125_CHECK_MAKE) checks-$(TOP) group-skew-$(TOP)
+	@$(F1125_CHECK_MAKE) -k checks-$(TOP) group-skew-$(TOP)
 
 scan-map-f1125-$(TOP): eco-tree
 	@$(F1125_CHECK_MAKE) scan-map-$(TOP)
@@ -145,12 +145,13 @@ ci-f1125: designs-f1125 macro-libs eco-tree
 # The worst header paths after the clock tree (placement parasitics) and
 # after routing (extracted wires) in the flow's own timing: setup at SS in
 # func, hold at FF in every mode. Run as make f1125-header-stage-paths.
+HEADER_STAGE_SCRIPT ?= scripts/header_stage_paths.tcl
 header-stage-paths: $(TOP_B)/route/done.sha
 	@mkdir -p $(TOP_B)/header
 	@for stage in cts route; do \
 	  env $(TOP_ENV) RESULT_DIR=$(abspath $(TOP_B))/header REPORT_DIR=$(abspath $(TOP_B))/header STAGE=$$stage \
 	    OUT=$(abspath $(TOP_B))/header/$$stage.rpt $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-	    $(abspath scripts/header_stage_paths.tcl) > $(TOP_B)/header/$$stage.log 2>&1 \
+	    $(abspath $(HEADER_STAGE_SCRIPT)) > $(TOP_B)/header/$$stage.log 2>&1 \
 	    || { tail -5 $(TOP_B)/header/$$stage.log; exit 1; }; \
 	  grep -h "^header_stage_paths\|slack (" $(TOP_B)/header/$$stage.rpt; \
 	done
@@ -159,3 +160,45 @@ header-stage-paths: $(TOP_B)/route/done.sha
 
 # COST OF THE GRADE
 include grade/cost.mk
+
+# EVERY HEADER BIT OF THE LAYOUT
+# Each header input's slack for setup at SS in func and hold at SS and FF in
+# func and shift, with the routed length of its nets and its cells, after the
+# clock tree and after routing. Run as make f1125-header-bits.
+header-bits: $(TOP_B)/route/done.sha
+	@mkdir -p $(TOP_B)/header
+	@for stage in cts route; do \
+	  env $(TOP_ENV) RESULT_DIR=$(abspath $(TOP_B))/header REPORT_DIR=$(abspath $(TOP_B))/header STAGE=$$stage \
+	    OUT=$(abspath $(TOP_B))/header/bits_$$stage.tsv $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	    $(abspath scripts/header_bits.tcl) > $(TOP_B)/header/bits_$$stage.log 2>&1 \
+	    || { tail -5 $(TOP_B)/header/bits_$$stage.log; exit 1; }; \
+	  python3 scripts/header_bits.py $(TOP_B)/header/bits_$$stage.tsv --label $$stage; \
+	done
+
+.PHONY: header-bits
+
+# THE HEADER'S CLOCKS AND PATHS AT SIGN-OFF
+# On a grade top's sign-off sessions (F1125_PARTS_RUN, the run of record's by
+# default): the header registers' clock arrival against the mean, the mean
+# insertion by parts, the clock paths of the worst bits and of the
+# reference register by cell and wire, and the worst header paths by term
+# with the register's setup or hold time and D slew, in func, shift and
+# capture at SS and FF. Each traced slack must equal sign-off's.
+F1125_PARTS_RUN ?= $(SIGNOFF_DIR)/$(TOP)_f1125
+F1125_PARTS_DIR ?= $(BUILD)/f1125-parts
+F1125_PARTS := $(foreach mode,$(COST_MODES),$(foreach corner,SS FF,$(mode):$(corner)))
+
+f1125-header-parts:
+	@mkdir -p $(F1125_PARTS_DIR)
+	@for item in $(F1125_PARTS); do mode=$${item%:*}; corner=$${item#*:}; \
+	  env RUN=$(abspath $(F1125_PARTS_RUN))/timing/$$mode/$$corner OUT=$(abspath $(F1125_PARTS_DIR))/$${mode}_$$corner \
+	    MODE=$$mode CORNER=$$corner $(COST_TRACE_TIMER) -threads $(THREADS) -no_init -no_splash -exit \
+	    scripts/header_clock_parts.tcl > $(F1125_PARTS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(F1125_PARTS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^header_clock_parts" $(F1125_PARTS_DIR)/$${mode}_$$corner.log; \
+	done
+	python3 scripts/header_clock_parts.py $(foreach item,$(F1125_PARTS),$(item):$(F1125_PARTS_DIR)/$(subst :,_,$(item))) \
+	  > $(F1125_PARTS_DIR)/parts.txt
+	@grep -v "^    " $(F1125_PARTS_DIR)/parts.txt
+
+.PHONY: f1125-header-parts

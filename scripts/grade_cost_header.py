@@ -5,7 +5,7 @@ import sys
 
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 HOLD_CELL = re.compile(r"^hold\d+/")
-WIRE_CELL = re.compile(r"^header_wire_(near|far)_\d+/")
+WIRE_CELL = re.compile(r"^header_(wire_near|wire_far|d_driver)_\d+/")
 
 
 def fail(message):
@@ -140,7 +140,7 @@ def main():
         ("Input delay", lambda part: f"{part['input_delay']:.1f}"),
         ("Port buffer, pin wire and other cells", lambda part: f"{part['port_buffer']:.1f}"),
         ("Hold cells", lambda part: f"{part['hold_cells']:.1f} ({part['hold_count']})"),
-        ("Wire buffers and their wires", lambda part: f"{part['wire_cells']:.1f} ({part['wire_count']})"),
+        ("Wire buffers, D driver and their wires", lambda part: f"{part['wire_cells']:.1f} ({part['wire_count']})"),
         ("Capture clock at the port register", lambda part: f"{part['capture_arrival']:.1f}"),
         ("Uncertainty", lambda part: f"{part['uncertainty']:.1f}"),
         ("Reconvergence pessimism", lambda part: f"{part['pessimism']:.1f}"),

@@ -16,16 +16,17 @@ if {$::env(STAGE) eq "cts"} {
 
 # HEADER PATHS
 # The worst setup path at the slow corner in func and the worst hold path at
-# the fast corner in every mode, from any header input, both clock paths
-# expanded.
+# both corners in every mode, from any header input, both clock paths
+# expanded and every input pin shown, so that wire and cell delays split.
 set inputs [get_ports {hdr_valid hdr_data[*] hdr_handle[*]}]
 file delete $::env(OUT)
-foreach {mode scene check} {func slow max func fast min shift shift_fast min capture capture_fast min} {
+foreach {mode scene check} {func slow max func slow min func fast min shift shift_slow min shift shift_fast min
+    capture capture_slow min capture capture_fast min} {
   set_mode $mode
   set out [open $::env(OUT) a]
   puts $out "header_stage_paths $::env(STAGE) $mode $scene $check"
   close $out
   report_checks -from $inputs -path_delay $check -scenes $scene -format full_clock_expanded \
-    -fields {fanout} -digits 1 >> $::env(OUT)
+    -fields {input_pin slew cap fanout} -digits 1 >> $::env(OUT)
 }
 puts "header_stage_paths: wrote $::env(OUT)"

@@ -121,41 +121,89 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $count ports buffered"
 
-# HEADER WIRE DELAY
+# HEADER WIRE
 # A header input reaches its port register with no logic, and hold at FF
-# needs about 55 ps there. Hold cells cost 1.7 to 2.0 times their FF delay
-# at SS, where the header's setup pays for them, while a wire's delay is
-# the same at both corners. Where the settings ask for it, each header bit
-# runs from a buffer beside its pin up or down the west strip and back to
-# its register through a second buffer, and hold repair then adds cells only
-# for what the wire does not give.
-if {[info exists header_wire_delay]} {
-  lassign $header_wire_delay wire_ports wire_buffer wire_length
-  set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+# and SS needs some 60 and 110 ps of data delay there. A cell costs at SS
+# about twice what it gives at FF, while an extracted wire's delay is about
+# the same at both corners, so the hold delay is made of wire and the
+# path has as few cell stages as it can: the port buffer, as strong as the
+# wire needs, drives a wire up or down the west strip to a buffer that
+# drives it back to a driver beside the register, which gives D a sharp
+# edge and so a short setup time. Each bit's turning point is chosen from
+# its register's place, so that the squares of its two legs add up to the
+# same sum for every bit (a leg's delay grows with its length squared) and
+# every bit gets the same delay (runs, Release 1.3.1).
+if {[info exists header_wire]} {
+  lassign $header_wire wire_ports port_master far_master driver_master legs_um2 leg_layers leg_min leg_max
+  set leg_nets {}
+  set die_bottom [expr {[ord::dbu_to_microns [[$block getDieArea] yMin]] + 2 * $macro_halo}]
+  set die_top [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 2 * $macro_halo}]
   set count 0
+  set ups {}
+  set backs {}
   foreach bterm [$block getBTerms] {
     if {![string match $wire_ports [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
       continue
     }
     set pins [[$bterm getNet] getITerms]
-    set port_buffer_inst [[lindex $pins 0] getInst]
-    if {[llength $pins] != 1 || [[$port_buffer_inst getMaster] getName] ne $port_buffer} {
+    set buffer [[lindex $pins 0] getInst]
+    if {[llength $pins] != 1 || [[$buffer getMaster] getName] ne $port_buffer} {
       error "cts: $port_buffer is not the only load of [$bterm getName]"
     }
-    set net [[$port_buffer_inst findITerm Y] getNet]
-    lassign [$port_buffer_inst getLocation] x y
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $port_master]
+    $buffer setDoNotTouch 1
+    set net [[$buffer findITerm Y] getNet]
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      error "cts: [$bterm getName] does not end on one register"
+    }
+    lassign [$buffer getLocation] x y
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    set far_y [expr {$y + $wire_length}]
-    if {$far_y > $die_top - 2 * $macro_halo} {
-      set far_y [expr {$y - $wire_length}]
+    lassign [[[lindex $loads 0] getInst] getLocation] reg_x reg_y
+    set reg_x [ord::dbu_to_microns $reg_x]
+    set reg_y [ord::dbu_to_microns $reg_y]
+    set best {}
+    foreach direction {1 -1} {
+      for {set step 0} {$step <= 400} {incr step} {
+        set up [expr {$step * 0.5}]
+        set far_y [expr {$y + $direction * $up}]
+        if {$far_y < $die_bottom || $far_y > $die_top} {
+          break
+        }
+        set back [expr {abs($x - $reg_x) + abs($far_y - $reg_y)}]
+        set cost [expr {abs($up * $up + $back * $back - $legs_um2) + 0.01 * abs($up - $back)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $far_y $up $back]
+        }
+      }
     }
-    set near [add_buffer header_wire_near_$count $wire_buffer $x $y $net [input_loads $net]]
-    set near_net [[$near findITerm Y] getNet]
-    add_buffer header_wire_far_$count $wire_buffer $x $far_y $near_net [input_loads $near_net]
+    lassign $best cost far_y up back
+    set far [add_buffer header_wire_far_$count $far_master $x $far_y $net $loads]
+    set far_net [[$far findITerm Y] getNet]
+    set driver [add_buffer header_d_driver_$count $driver_master $reg_x $reg_y $far_net [input_loads $far_net]]
+    # Repair keeps off these nets: a buffer that setup repair puts on a leg
+    # splits its wire and cuts its delay, which hold repair then puts back
+    # as cells, each costing twice at SS what it gives at FF.
+    foreach held [list [$bterm getNet] $net $far_net [[$driver findITerm Y] getNet]] {
+      $held setDoNotTouch 1
+    }
+    lappend leg_nets [$net getName] [$far_net getName]
+    lappend ups $up
+    lappend backs $back
     incr count
   }
-  puts "cts: $count header inputs run $wire_length um up or down the west strip and back"
+  # Where the settings ask for it, each leg keeps to given layers and a
+  # routed length within a band (runs, Release 1.3.1).
+  if {$leg_layers ne ""} {
+    if {![llength [info procs hold_net_routing]]} {
+      error "cts: the header legs ask for layers and lengths, and this router has no way to keep them"
+    }
+    hold_net_routing $leg_nets $leg_layers $leg_min $leg_max
+  }
+  puts [format "cts: %d header inputs, legs up %.1f to %.1f um, back %.1f to %.1f um" $count \
+    [tcl::mathfunc::min {*}$ups] [tcl::mathfunc::max {*}$ups] [tcl::mathfunc::min {*}$backs] [tcl::mathfunc::max {*}$backs]]
 }
 
 # GROUP MUXES

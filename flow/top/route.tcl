@@ -53,6 +53,22 @@ puts "route: $violations violations left by the router"
 # 9 ps short of hold once extracted. Where the settings ask for it, the
 # routed design is repaired on extracted wires and its changes routed again,
 # with the same bars as hold repair.
+# The header's wire legs were held from repair up to here. On extracted
+# wires a bit's delay is known, and each leg's length and layers vary it by
+# some 30 ps; where the settings ask for it, the back leg and the driver's
+# net are freed, so that the repair adds hold cells beside the register for
+# bits whose wire came out short. At SS, where hold binds, such a cell costs
+# setup only the derates' 1.105 times what it gives.
+if {[info exists header_wire_routed_hold] && $header_wire_routed_hold} {
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match header_wire_far_* [$inst getName]] || [string match header_d_driver_* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "route: $freed header nets freed for the repair on extracted wires"
+}
 if {[info exists routed_repair_rounds] && [llength [info procs routed_timing_repair]]} {
   set barred {}
   if {[info exists hold_repair_barred]} {
@@ -60,7 +76,13 @@ if {[info exists routed_repair_rounds] && [llength [info procs routed_timing_rep
     set_dont_use $barred
   }
   set late_clocks [expr {[info exists routed_repair_late_clocks] && $routed_repair_late_clocks}]
-  routed_timing_repair $routed_repair_rounds $setup_margin $hold_margin $setup_repair_options $late_clocks
+  # The repair on extracted wires may keep a setup margin of its own, so
+  # that a hold cell is not put where it would take a path's setup below it.
+  set routed_setup_margin $setup_margin
+  if {[info exists routed_repair_setup_margin]} {
+    set routed_setup_margin $routed_repair_setup_margin
+  }
+  routed_timing_repair $routed_repair_rounds $routed_setup_margin $hold_margin $setup_repair_options $late_clocks
   if {[llength $barred] > 0} {
     unset_dont_use $barred
     set_dont_use $dont_use

@@ -99,7 +99,12 @@ set edge_spacing_min 1000                       ;# ps, between adjacent groups' 
 # PORTS
 set port_buffer BUFx2_ASAP7_75t_R
 set south_port_buffers 1                        ;# at the spine edge above the pin, before placement
-set header_wire_delay {hdr_* BUFx12f_ASAP7_75t_L 70}   ;# ports, buffer, um up or down the strip
+# Header inputs: ports, port buffer, turning buffer, driver beside the
+# register, the sum of the squares of each bit's two legs as placed (um2),
+# the legs' layers and their routed length (least and greatest, um). The sum is the predicted balance of setup at SS and hold at
+# SS and FF (runs, Release 1.3.1).
+set header_wire {hdr_* BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L 13500 {} {} {}}
+set header_wire_routed_hold 1                   ;# hold cells on extracted wires, beside the register
 
 # CLOCK TREE
 # Clock wires are estimated as M5, where the tree is routed (19 ohm/um),
@@ -135,6 +140,7 @@ set core_clock_period 888.888                   ;# ps
 set group_spread_max 50                         ;# ps, between group insertion delays
 set hold_margin 6                               ;# ps
 set routed_repair_rounds 3                       ;# on extracted wires after detailed routing
+set routed_repair_setup_margin 6                   ;# ps, kept by the hold cells put in on extracted wires
 set routed_repair_late_clocks 1                  ;# a narrow miss may clock late registers later
 # RVT hold buffers cost 1.9 to 2.0 times their fast-corner delay at the slow
 # corner, LVT ones 1.7 to 1.8, and the header inputs pay that in setup.
