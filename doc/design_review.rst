@@ -413,3 +413,77 @@ about 17% of the top's cells, and ``make signoff-f1125`` takes about
 to about -32 ps and belongs to the control and scan class of the first
 timing, where the cost record finds a chain end of ``u_column3`` at
 -31.9 ps.
+
+Release 1.3.1
+-------------
+
+The plan's section "Release 1.3.1: the grade's header class closed at its
+cause" was reviewed with the requirements, rows 1 to 23 and the release 1.3
+records (the header's path parts, the layouts tried, the top's clock trunk
+and settings), by working the budgets and the mode changes through it.
+Rows 24 to 27 are the cases that broke it as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 24
+     - The plan counted a cut of insertion as returning about a quarter of
+       itself, half through the SS derate and half through hold cells.
+       Release 1.0's cut of 58 to 74 ps gave 2.1 ps through the clocks and
+       17.8 ps through one whole hold cell dropped. The grade's worst bit
+       has one hold cell, its other hold delay is wire fixed in the
+       settings, and in shift and capture, where hold binds, re-matched scan
+       entries pass only about 57% of a trunk cut to FF: a 60 ps cut gives
+       about 6 ps, and the class would need about 110 ps of cut.
+     - serious
+     - Insertion is a contributor, not the lever, counted per ps at SS
+       with hold credit only for whole cells dropped. The clock paths of the
+       header registers and of the reference are measured by cell and wire
+       at SS and FF before any branch is built.
+     - Measured on release 1.3 (runs, Release 1.3.1): the header registers
+       arrive 5 to 10 ps after the mean at SS and 3 to 6 ps after it at FF,
+       with the reference's cells and wire; the branch lever was not built.
+       Sign-off's early-to-late spread is 13.7% of insertion at SS, so a cut
+       returns about 0.14 ps a ps there; no insertion lever was built.
+   * - 25
+     - The plan asked for a wide-wire rule and larger drivers on the clock
+       entry and trunk. Release 1.0 built that: insertion 702 ps with and
+       without it, 4 ps of FF hold lost and two router violations at the
+       ``cfg_clk`` pin. The trunk buffers are already the largest LVT
+       buffer.
+     - serious
+     - No wide rule and no entry change; what is left of the insertion
+       lever is trunk length and group-tree depth.
+     - Insertion by parts at SS and FF on release 1.3 and on release
+       1.3.1 (runs, Release 1.3.1); the trunk, entries and trims are
+       unchanged.
+   * - 26
+     - The sharper D edge was to come from an added strong driver. An
+       added BUFx12f costs 25 to 30 ps at SS, and at FF the hold time rises
+       by 4.5 to 4.9 ps as D sharpens; restoring that with a cell costs 28
+       to 37 ps at SS.
+     - serious
+     - The driver replaces the near wire buffer and the hold cells rather
+       than joining them; the port buffer drives the wire; the hold is made
+       of wire; the gain is predicted from both corners' tables.
+     - Predicted and measured parts (runs, Release 1.3.1): setup time
+       about 30 ps at a 10 ps D slew (not the plan's 27), hold time 7.8 at
+       SS and 5.5 at FF. The wires' delay varied by half with the layers the
+       router took, which the prediction had not foreseen, and hold cells
+       came back on extracted wires for 279 bits.
+   * - 27
+     - The plan gave the FF need as about 45 ps of data delay, which is
+       only the clock gap; with 8 ps uncertainty and the hold time the need
+       is 57.5 and 60.8 ps.
+     - minor
+     - The budget states the need per mode and corner from measured
+       figures.
+     - Measured on release 1.3: 60.4 (func) and 61.4 (shift and capture)
+       at FF, and 98.5 and 105.8 at SS, which binds as much (runs, Release
+       1.3.1).
