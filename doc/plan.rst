@@ -1428,3 +1428,91 @@ chip: the clock, the views, the chain map, power and any pins that moved. A
 class that three different, well-founded attempts do not close stays on the
 pending list with its best figure and its cause, and the rest of the grade
 goes on.
+
+Release 1.3.1: the grade's header class closed at its cause
+-----------------------------------------------------------
+
+Release 1.3.1 is the same grade with the header class worked on at its
+cause: the same function, RTL, ports, outlines, floorplan, macros, pins,
+limits and interface times, the top re-implemented from its clock tree on.
+The partition is release 1.3's. The figures below were measured on the
+release 1.3 top at sign-off (runs, Release 1.3.1), before any new layout.
+
+The header budget
+~~~~~~~~~~~~~~~~~
+
+Setup at SS in func, worst bit (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Release 1.3, measured
+     - Release 1.3.1, predicted
+   * - period less input delay and uncertainty
+     - 248.9
+     - 248.9
+   * - clocks: reference late against port register early
+     - 70.8
+     - 70.8
+   * - port driver and pin wire
+     - 3.0
+     - 3.1
+   * - hold cells
+     - 26.0
+     - 0
+   * - port buffer (BUFx2, then BUFx12f driving the wire)
+     - 31.7
+     - 23.5
+   * - near wire buffer
+     - 23.7
+     - 0
+   * - wire up and back, turning buffer
+     - 64.5
+     - about 60, by leg length
+   * - driver beside the register
+     - 0
+     - about 18
+   * - setup time (D slew 56.4, then about 11)
+     - 40.4
+     - 30.2
+   * - slack
+     - -11.0
+     - +13.8 (equal legs)
+
+Hold needs, measured (data delay the header must give, including 8 ps
+uncertainty and the hold time): at FF 60.4 in func and 61.4 in shift and
+capture; at SS 98.5 and 105.8. A sharp D raises the hold time by about 4 ps
+at SS and 5 at FF.
+
+The clock term is not the 5% derates alone. Sign-off's early and late
+arrivals at one register differ by 13.7% of the insertion at SS, and the
+header registers already arrive 5 to 10 ps after the mean at SS and 3 to 6
+after it at FF, with the reference's cells and wire. Building their branch
+after the reference's would take that margin away, so lever 1 predicts no
+gain and was not built. An insertion cut returns about 0.14 ps a ps at SS on
+setup and on SS hold alike; the data-path lever closed the prediction
+without it, so lever 3 was not built either.
+
+The data path
+~~~~~~~~~~~~~
+
+The port buffer of each header input is a BUFx12f, LVT, and drives a wire up
+or down the west strip to a turning buffer, which drives it back to a
+BUFx4f beside the port register. Each bit's turning point is set from its
+register's place, so that its two legs' squares add to the same sum
+(13,500 um2, as placed): a leg's delay grows as its length squared, and
+equal sums give every bit the same wire. The legs are held from repair
+until the wires are extracted. Hold repair on the extracted wires then puts
+a cell beside the register of a bit whose wire came out short, but only
+where that leaves the bit 6 ps of setup: at SS a cell costs setup 1.105
+times what it gives to SS hold (the derates' ratio), and the SS hold binds
+as much as the FF one.
+
+The prediction held for the cells and checks and not for the wires. The
+router took different layers for legs of the same length, and their
+resistance differed by half, so that bits of the same placed legs ended
+24 ps apart at SS. Keeping the legs to two layers made them detour on
+crowded tracks. The layouts tried and what each showed are in runs,
+Release 1.3.1.
