@@ -78,6 +78,36 @@ the phases and the ``scan_en`` rule. The chip's test flow times its own side
 of the scan ports against those budgets and needs no timing view of the
 block in test.
 
+Release 1.3.1: the grade's header inputs
+----------------------------------------
+
+Release 1.3.1 is the 1.125 GHz grade with its top laid out again from its
+clock tree on, for the header inputs (Plan, Release 1.3.1). The partition,
+its views and everything before the top's clock tree are release 1.3's:
+the top's placement and scan stitch are the same DEF up to the clock tree,
+so the chains and their flop order are unchanged. ``make handoff-f1125``
+gathers the views as before.
+
+For the chip, these differ from release 1.3:
+
+- **Header inputs.** Each header bit now meets a BUFx12f (LVT) at its pin,
+  in place of release 1.3's BUFx2 (RVT), so the pin's load is the larger
+  buffer's input (about 1 fF more a pin). The input budget is unchanged
+  (612 ps), and the header class still misses setup at SS by 7.2 ps on 46
+  bits (-11.0 in release 1.3); the upstream stage must deliver the header
+  7.2 ps inside its budget until the class is closed.
+- **Clock latency** (mean arrival of the top's registers, midway between
+  early and late, sign-off timing of each release's layout): ``clk`` 575.8
+  ps at SS and 342.4 ps at FF (release 1.3: 576.0 and 342.6); ``cfg_clk``
+  304.7 and 163.9 (305.8 and 164.4); the scan clocks in shift, from each
+  pin's edge, 637.9 and 361.3 for ``scan_clk[0]`` (643.2 and 365.3), 664.5
+  and 367.1 for ``scan_clk[1]``, 652.7 and 369.4 for ``scan_clk[2]``, and
+  627.8 and 361.8 for ``scan_clk[3]`` (release 1.3 within 1 ps of these).
+- **Views.** The top's netlist, SPEF and timing views are new; its LEF,
+  pins, bumps and outline are release 1.3's.
+- **Chain map.** The same chains, groups and flop order; ``scan_map.csv``
+  differs only in the measured insertion delays.
+
 Release 1.3: the 1.125 GHz grade
 --------------------------------
 

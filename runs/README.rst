@@ -524,6 +524,50 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `release-1.3.1`_ (layouts 1 to 7 of the header lever, the flow's timer)
+     - prs_top_f1125
+     - 48d18dd and trials before it
+     - routing (layout 7 stopped in detailed routing)
+     - -55.3 to +4.4 (header, by layout)
+     - n/a
+     - -18.7 to +14.0 at SS
+     - n/a
+     - 0 (layouts 1 to 6)
+     - n/a
+     - n/a
+   * - `release-1.3.1`_ (make signoff-f1125, SIGNOFF PASS)
+     - prs_engine_f1125
+     - 64c6eb1
+     - sign-off from a clean checkout
+     - 0 (setup slack +25.7)
+     - 0
+     - +8.1
+     - 0
+     - 0 on 36 of 144 windows
+     - 9,277 synthesized, 12,510 placed
+     - 12,696 um2 die
+   * - `release-1.3.1`_ (make signoff-f1125, SIGNOFF OPEN on crossings and slack)
+     - prs_top_f1125
+     - 64c6eb1
+     - sign-off from a clean checkout
+     - -7.2 (header inputs, 46 endpoints)
+     - -97.2
+     - +1.3 at SS, +8.1 at FF
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,088 synthesized, 36,316 routed
+     - 150,702 um2 die
+   * - `release-1.3.1`_ (signoff run --release)
+     - prs_engine_f1125, prs_top_f1125
+     - 64c6eb1
+     - release bars: prs_engine_f1125 SIGNOFF PASS (29 passed); RELTOPROW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -557,3 +601,4 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _release-1.2: release-1.2.rst
 .. _f1125-cost: f1125-cost.rst
 .. _release-1.3: release-1.3.rst
+.. _release-1.3.1: release-1.3.1.rst

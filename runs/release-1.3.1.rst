@@ -436,3 +436,307 @@ after it as the issue asked; its result corrected the prediction.
        25.9 to 30 ps, but the smallest hold cell allowed (BUFx2, LVT) gives
        about 22 ps at SS; 279 bits took one, and a bit that needed a few ps
        lost 24 ps of setup.
+   * - 6 (kept): as 5, the hold cells on extracted wires kept off paths
+       whose setup would fall under 6 ps
+     - -14.2 / +1.2 / +8.7
+     - +4.4 / +1.6 / +7.6
+     - 231 bits took a cell (157 BUFx2, 74 BUFx4). Sign-off reads this
+       layout 11.6 ps worse on setup than the flow's timer (below).
+   * - 7: as 6, legs kept to M6 and M7, 32,600 um2
+     - --
+     - stopped
+     - The router left 23,714 violations after its first pass and 242,041
+       before its sixth; the run was stopped. M6 and M7 carry the grid's
+       straps and have no room for 578 legs of 110 to 145 um.
+
+The kept layout at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/prs_top_f1125.toml --only timing`` on layout 6 (DEF
+``72505768...``, the run of record's), read by ``make f1125-header-parts``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Release 1.3
+     - Predicted (equal legs)
+     - Release 1.3.1, measured
+   * - header setup, func SS
+     - -11.0 (44 bits, -110.7 in all)
+     - +13.8
+     - -7.2 (46 bits, -97.2 in all)
+   * - header hold, SS (shift and capture)
+     - +6.0
+     - +11.6
+     - +1.3
+   * - header hold, FF (shift and capture)
+     - +5.2
+     - +21.5
+     - +8.1
+   * - header hold, func SS / FF
+     - +13.4 / +6.1
+     - +18.9 / +22.5
+     - +8.3 / +10.3
+   * - clocks on the worst setup bit (reference late, port register early)
+     - 70.8 (614.2, 543.4)
+     - 70.8
+     - 77.3 (616.9, 539.6)
+   * - header registers against the mean, func SS / FF
+     - +5.0 to +10.2 / +3.4 to +6.3
+     - unchanged
+     - +2.9 to +9.0 / -0.8 to +3.6
+   * - setup time, D slew
+     - 40.4 at 56.4
+     - 30.2 at 11.1
+     - 30.5 at 9.0
+   * - hold time at SS and FF
+     - 3.9 and 0.8
+     - 7.8 and 5.5
+     - 8.7 (SS)
+   * - cell stages on the worst setup bit
+     - port buffer, hold cell, two wire buffers
+     - port buffer, turning buffer, driver
+     - port buffer, turning buffer, driver, one hold cell (BUFx2, 18.9)
+
+The worst setup bit (``hdr_data[251]`` into ``port_data[283]``) adds up as:
+248.9 less clocks 77.3, input 8.9, port buffer 23.3, up leg 20.0, turning
+buffer 31.4, back leg 18.0, driver 27.6, hold cell 18.9 and setup time 30.5:
+-7.2 (rounding). Its SS hold at sign-off is +27.8 (shift), so without its
+hold cell (18.9 late, about 17 early at SS) it would read about +11.7 setup
+and +10.7 SS hold; the cell went in because the flow's timer read the bit's
+SS hold short and its setup 11.6 ps better than sign-off does.
+
+What limits the class now, measured per bit at sign-off: each header bit's
+setup slack plus 1.105 times its SS hold slack (its window) is 19.2 to
+27.3 ps (median 22.8). Split evenly, every bit would meet both with about
+9 ps. The layout cannot split it that finely: a bit's wire varies by some
+30 ps with the layers the router takes, and the only finer step is a hold
+cell of 19 to 22 ps at SS; the flow's timer also reads the header's setup
+about 11 ps better than sign-off, so the cells went where sign-off would not
+put them. The partition and the clock tree are release 1.3's; the clocks
+take 6.5 ps more on the worst bit than in release 1.3 because its register
+sits nearer the mean (+4.0 against +7.2) against a later reference.
+
+The class stays open with this figure (``signoff/pending``). Two levers
+follow from the measurement and were not built in this release: a step on
+the routed database that sets each bit's driver, turning buffer and hold
+cell from sizes of a few ps apart, so that each bit sits in the middle of
+its window (every bit has at least 19.2 ps), judged by sign-off's own
+timing rather than the flow's; and a cut of insertion, which widens every
+bit's window by about 0.29 ps a ps (0.14 on setup, 0.14 on SS hold, at
+both ends).
+
+Run of record
+-------------
+
+``make signoff-f1125`` from a clean clone of 64c6eb1 (design and flow of
+48d18dd) in ``/var/cache``, on the project's machine (15 cores, 47 GiB),
+THREADS 4 and 8 sign-off jobs, 2026-12-22: 5,477 s (1 h 31 min) for 16
+steps. Layout DEF digests: partition ``748a02e0...`` (release 1.3's, byte
+for byte), top ``72505768...`` (the same as the working build that the
+layouts above were judged on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+   * - eco-tree, designs-f1125
+     - pass
+     - 1
+   * - partition to GDS, views, picture
+     - pass
+     - 70
+   * - top power sources, GDS, views, picture
+     - pass
+     - 390
+   * - signoff-f1125-prs_engine
+     - SIGNOFF PASS prs_engine_f1125: 27 passed
+     - 734
+   * - signoff-f1125-prs_top
+     - SIGNOFF OPEN prs_top_f1125: 26 passed; open: crossings, slack
+     - 2,709
+   * - signoff-f1125-prs_engine_shift (power, ir)
+     - 2 passed
+     - 289
+   * - signoff-f1125-prs_top_shift (power, ir)
+     - 2 passed
+     - 1,115
+   * - checks-f1125-prs_engine
+     - pass
+     - 11
+   * - checks-f1125-prs_top
+     - FAIL: flat timing, the top's views at TT, cells by origin
+     - 108
+   * - test-checks (the own checks' bad-input tests)
+     - pass
+     - 50
+
+The clone stood where the locked limits are not found, so the lock item
+reads "not applicable" in this run (27 and 26 passed, against 28 and 27 in
+release 1.3's); the release runs below were made from a clone beside them
+and check the lock. The own-checks step now runs every check and fails at
+its end, so each verdict below is this run's own.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+``prs_engine_f1125``, SIGNOFF PASS: the same layout as release 1.3, with the
+same figures: setup +25.7, hold +8.1, port skew 16.6 ps, IR 0.644% func and
+0.114% shift, 26.70 mW func and 3.82 mW shift.
+
+``prs_top_f1125``, SIGNOFF OPEN (26 passed; open: crossings, slack):
+
+- crossings: the tool row, tried again with signoff 1.6d on this top, the
+  same error in capture;
+- slack: setup at SS in func -7.2 ps on 46 of 19,622 endpoints, -97.2 ps in
+  all, every one a header bit (``hdr_data[251]`` into ``port_data[283]``);
+  hold +1.3 ps (header, SS, shift and capture), +8.1 at FF; shift setup
+  +503.5, capture +1,687.7;
+- port registers within 25.1 ps of the mean (44.4), clock skew 48.8 ps;
+- IR 0.915% (VDD, at a header port buffer; 1.6) func, 0.355% shift;
+- power 232.57 mW func (leakage 0.0624 mW at TT), 40.23 mW shift;
+- 19,088 cells synthesized, 36,316 routed, cell area 5,821.3 um2;
+- DRC on 308 of 1,540 windows, LVS by tracing; mutants passed with the
+  release 1.3 survivors (4, 12, 22 of all).
+
+Own checks
+~~~~~~~~~~
+
+Partition: all pass. Top, in the run of record:
+
+- shift simulation through all 240 chains (41,709 flops): pass;
+- X-propagation (RTL and netlist): pass;
+- cell shares: SLVT 2,464 cells, 6.8% (release 1.3: 330, 1.0%; limit 35%),
+  hold buffers 2.58% of cell area (limit 8%): pass;
+- channels 9.61 um: pass; chain and group map: pass;
+- group spread 28.7 ps in func and 39.3 ps in test at SS, 10.4 and 10.0 at
+  FF; closest shift edges 1,171.3 ps at SS and 1,207.4 at FF: pass;
+- abstract against flat timing: every group within 5 ps: pass;
+- **flat timing: FAIL**, setup at SS in func -2.8 ps (TNS -4.9) and hold at
+  SS in shift and capture -6.2 ps (TNS -118.9), both on header bits
+  (``hdr_data[230]`` into ``port_data[262]`` for hold); every FF session
+  passes (hold +1.0 worst);
+- **the top's views against sign-off: FAIL** on one group: hold into
+  ``res_ready`` at TT reads 72.7 ps in the view against 89.7 at sign-off
+  (the view 16.9 ps pessimistic); every other group at SS, TT and FF lies
+  within 4.3 ps. The cause was not traced;
+- **cells by origin: FAIL**, 983 cells of no known origin: the new header
+  cells (``header_wire_far``, ``header_d_driver``) and the south port
+  buffers (``south_port_buffer``, present since release 1.3), which the
+  script's list of origins lacked. The list was completed afterwards
+  (``scripts/cell_origins.py``); run on the same build, it passes: port
+  buffers 887, header wire buffers and drivers 578, hold repair 1,790,
+  rebuffering 10,861, clock tree buffers 978. The bad-input test still
+  fails the bad netlist.
+
+Flat timing reads the header's SS hold 7.5 ps worse than sign-off (its
+input reference is the flat clock network's own, 580.1 against 591.2).
+
+Classes before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in func by class at the top (``make f1125-after`` on the run of
+record's sign-off runs), setup at SS and hold at FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3, setup / hold
+     - Release 1.3.1, setup / hold
+   * - partition ports (top level)
+     - +150.2 / +44.9
+     - +140.7 / +45.7
+   * - header inputs
+     - -11.0 / +6.1
+     - -7.2 / +10.3
+   * - broadcast
+     - +193.6 / +28.8
+     - +158.1 / +27.2
+   * - result links
+     - +57.3 / +14.0
+     - +57.3 / +14.0
+   * - control and scan ports
+     - +85.7 / +16.1
+     - +80.9 / +16.4
+   * - core reset
+     - +202.2 / +21.8
+     - +192.4 / +21.1
+   * - other top paths
+     - +103.8 / +13.7
+     - +129.1 / +12.3
+
+Hold at SS in shift and capture: header +1.3 (release 1.3: +6.0), result
+links +44.2, control and scan ports +54.5. Hold at FF in shift and capture:
+header +8.1 (+5.2), result links +14.0, control and scan +16.4. The result
+registers' window: port registers within 25.1 ps of the mean (26.8).
+
+Clock power in func (``scripts/clock_power.py`` on each top's sign-off
+power run): the clock network's 1,411 cells take 4.93 mW (release 1.3:
+1,419 cells, 4.97 mW, from a power run of its rebuilt top), of 232.57 mW in
+all (231.64).
+
+The leakage at TT doubled (0.0624 against 0.0315 mW) with the SLVT cells
+that setup repair took (2,464 against 330). Which paths took them was not
+traced; the SLVT share stays far under its limit.
+
+Release runs
+------------
+
+From a clone of 64c6eb1 beside the locked limits, on the run of record's
+build, each with its own output folder:
+
+- ``signoff run signoff/prs_engine_f1125.toml --release -j 4``: SIGNOFF
+  PASS prs_engine_f1125, 29 passed (lock included); mutants with one control
+  survivor (98, as in release 1.3).
+- ``signoff run signoff/prs_top_f1125.toml --release -j 8``: RELTOP
+
+Hand-off
+--------
+
+``make handoff-f1125`` on the run of record's build, 16 s: both levels'
+GDS, LEF, netlist, SPEF, timing views at SS, TT and FF, the SDC of each
+mode, and the chain and stagger-group map, in ``build/handoff-f1125/``.
+What changed for the chip is in Integration, Release 1.3.1: the header pins'
+buffer, the top's clock latency (at most 5.3 ps from release 1.3), its views;
+the chains and their order are unchanged, because the layout up to the clock
+tree is release 1.3's DEF byte for byte.
+
+Releases 1.2 and 1.1
+--------------------
+
+Built on this machine from the tree of 64c6eb1's design commit (``make
+gds-prs_engine finish-prs_top eco-prs_engine``, 277 s): release 1.1's
+partition ``c653defb...`` and top ``1b9cff49...`` and release 1.2's ECO'd
+partition ``aa336e3c...``, the digests of their records. Release 1.3's
+layout is built from its tag; rebuilt here from its scripts it gave
+``482a331e...``.
+
+Not checked or not met
+----------------------
+
+- The header class misses setup at SS in func by 7.2 ps (pending), and flat
+  timing fails on it (-2.8 ps setup at SS in func, -6.2 ps hold at SS in
+  shift and capture).
+- The top's views: hold into ``res_ready`` at TT 16.9 ps off sign-off's
+  figure (pessimistic); cause not traced.
+- Crossings in capture: the tool row.
+- The record of measurements was committed after the first trial layout,
+  not before it as the issue asked; the first trial's result is in the
+  layouts table.
+- The predictor (``scripts/header_predict.py``) calibrated its wires on the
+  worst setup bit, whose wires are the slowest; it overstated most bits'
+  wire by about half. It is kept as it was run, with its outputs above.
+- Two levers that the measurements point to were not built: a per-bit
+  step on the routed database judged by sign-off's timing, and an insertion
+  cut. Nor was lever 1, whose predicted gain is none.
+- DRC windows not drawn: 108 of 144 in the partition, 1,232 of 1,540 at the
+  top. LVS only by tracing.
+- The SLVT cells that setup repair took (2,464, 6.8%) were not traced to
+  their paths; leakage at TT doubled with them.
+- The cause of the 21.5 ps between early and late arrivals at one register
+  without derates, and of the 11.6 ps by which the flow's timer reads the
+  header's setup better than sign-off, was not traced.

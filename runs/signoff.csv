@@ -79,16 +79,16 @@ prs_top_eco,wire_length_um,724112
 prs_top_f1125,bench_hdr_per_kcycle,1000
 prs_top_f1125,bench_window_end_ns,5693
 prs_top_f1125,bench_window_start_ns,3029
-prs_top_f1125,cell_area_um2,5552.33
+prs_top_f1125,cell_area_um2,5821.28
 prs_top_f1125,core_area_um2,150702
 prs_top_f1125,die_area_um2,150702
 prs_top_f1125,excepted_endpoints,784
 prs_top_f1125,exceptions,14
-prs_top_f1125,hold_slack_ns,0.005178
+prs_top_f1125,hold_slack_ns,0.001286
 prs_top_f1125,max_delays_ns,6.78889
 prs_top_f1125,period_ns,0.888888
-prs_top_f1125,power_mw,231.643
-prs_top_f1125,setup_slack_ns,-0.011015
+prs_top_f1125,power_mw,232.568
+prs_top_f1125,setup_slack_ns,-0.007236
 prs_top_f1125,synth_cells,19088
 prs_top_f1125,timed_endpoints,68390
-prs_top_f1125,wire_length_um,732999
+prs_top_f1125,wire_length_um,750646

@@ -10,7 +10,8 @@ import sys
 # router's repair commands give to the cells they add.
 ORIGINS = [
     ("taps and end caps", r"^(TAP_|PHY_EDGE_)"),
-    ("port buffers", r"^port_buffer_"),
+    ("port buffers", r"^(port_buffer_|south_port_buffer_)"),
+    ("header wire buffers and drivers", r"^header_(wire_near|wire_far|d_driver)_"),
     ("clock trunk and entries", r"^(clock_trunk_|scan_clock_entry_|control_clock_entry)"),
     ("clock balancing cells", r"^(clock_trim_|scan_clock_trim_|control_clock_trim)"),
     ("clock tree buffers", r"^clkbuf_"),
