@@ -1437,6 +1437,10 @@ cause: the same function, RTL, ports, outlines, floorplan, macros, pins,
 limits and interface times, the top re-implemented from its clock tree on.
 The partition is release 1.3's. The figures below were measured on the
 release 1.3 top at sign-off (runs, Release 1.3.1), before any new layout.
+Each lever gets a predicted gain from measured figures and Liberty tables,
+recorded before a layout tries it, and a layout is built only when the
+predictions together close the class with margin at SS setup and at SS and
+FF hold in every mode.
 
 The header budget
 ~~~~~~~~~~~~~~~~~

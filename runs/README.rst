@@ -560,7 +560,7 @@ The RTL freeze and the top outline that goes with it are recorded in
    * - `release-1.3.1`_ (signoff run --release)
      - prs_engine_f1125, prs_top_f1125
      - 64c6eb1
-     - release bars: prs_engine_f1125 SIGNOFF PASS (29 passed); RELTOPROW
+     - release bars: prs_engine_f1125 SIGNOFF PASS (29 passed); prs_top_f1125 SIGNOFF FAIL on crossings and slack (28 passed)
      - n/a
      - n/a
      - n/a

@@ -389,7 +389,7 @@ f1125-header-stage-paths`` (the worst header paths) and ``make
 f1125-header-bits`` (every bit's setup at SS in func and hold at SS and FF
 in func and shift, with the routed length of each of its nets and its
 cells). The first layout was built before this record was committed, not
-after it as the issue asked; its result corrected the prediction.
+after it as the plan asks; its result corrected the prediction.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +692,11 @@ build, each with its own output folder:
 - ``signoff run signoff/prs_engine_f1125.toml --release -j 4``: SIGNOFF
   PASS prs_engine_f1125, 29 passed (lock included); mutants with one control
   survivor (98, as in release 1.3).
-- ``signoff run signoff/prs_top_f1125.toml --release -j 8``: RELTOP
+- ``signoff run signoff/prs_top_f1125.toml --release -j 8``: SIGNOFF FAIL
+  prs_top_f1125, 28 passed (lock included); failed: crossings, slack (the
+  two pending rows, which the release bars do not accept), 2,469 s; mutants
+  passed with the survivors of release 1.3 (4, 12, 22 of all; 93, 99, 101
+  of control).
 
 Hand-off
 --------
@@ -708,8 +712,8 @@ tree is release 1.3's DEF byte for byte.
 Releases 1.2 and 1.1
 --------------------
 
-Built on this machine from the tree of 64c6eb1's design commit (``make
-gds-prs_engine finish-prs_top eco-prs_engine``, 277 s): release 1.1's
+Built on this machine from a clean clone of 64c6eb1 (``make
+gds-prs_engine finish-prs_top eco-prs_engine``, 292 s): release 1.1's
 partition ``c653defb...`` and top ``1b9cff49...`` and release 1.2's ECO'd
 partition ``aa336e3c...``, the digests of their records. Release 1.3's
 layout is built from its tag; rebuilt here from its scripts it gave
@@ -725,7 +729,7 @@ Not checked or not met
   figure (pessimistic); cause not traced.
 - Crossings in capture: the tool row.
 - The record of measurements was committed after the first trial layout,
-  not before it as the issue asked; the first trial's result is in the
+  not before it as the plan asks; the first trial's result is in the
   layouts table.
 - The predictor (``scripts/header_predict.py``) calibrated its wires on the
   worst setup bit, whose wires are the slowest; it overstated most bits'
