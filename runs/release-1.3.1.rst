@@ -602,6 +602,25 @@ same figures: setup +25.7, hold +8.1, port skew 16.6 ps, IR 0.644% func and
 - DRC on 308 of 1,540 windows, LVS by tracing; mutants passed with the
   release 1.3 survivors (4, 12, 22 of all).
 
+Excerpts of the top's sign-off report (run of record)::
+
+    OPEN  crossings    2 of 3 items passed, 414 s
+            error run: mode capture: no clock of the SDC reaches a register [open: tool: ...]
+    OPEN  slack        53 of 54 items passed, 1155 s
+            fail setup/func/SS: -0.007236 ns (at least 0), hdr_data[251] to u_ingress.port_data[283]$_DFF_P_/D; 46 of 19622 endpoints miss, by 0.09722 ns in all [open: design: ...]
+    PASS  clocks       36 of 36 items passed, 2010 s
+    PASS  ir           2 of 2 items passed, 2195 s
+    PASS  drc          3 of 3 items passed, 2698 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+    SIGNOFF OPEN prs_top_f1125 (not signed off): 26 passed; open: crossings, slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and of the partition's::
+
+    PASS  slack        54 of 54 items passed, 138 s
+    PASS  clocks       15 of 15 items passed, 380 s
+    PASS  ir           2 of 2 items passed, 724 s
+    SIGNOFF PASS prs_engine_f1125: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 Own checks
 ~~~~~~~~~~
 
