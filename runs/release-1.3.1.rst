@@ -717,6 +717,13 @@ build, each with its own output folder:
   passed with the survivors of release 1.3 (4, 12, 22 of all; 93, 99, 101
   of control).
 
+CI
+--
+
+``.ci/run`` with HOME empty passed from a clean clone of 09dec9a in 1,297 s
+(16 steps, the grade's partition through global placement with its early
+sign-off included); the commits after it change records and documents only.
+
 Hand-off
 --------
 
