@@ -1,5 +1,5 @@
 Release 1.3.1: the grade's header class at its cause
-===================================================
+====================================================
 
 Release 1.3 (d6abae4, tag ``v1.3``) signs off the grade's partition; its top
 misses setup at SS in func by 11.0 ps on 44 header bits. This record gives
