@@ -476,7 +476,7 @@ Rows 24 to 27 are the cases that broke it as first written.
        about 30 ps at a 10 ps D slew (not the plan's 27), hold time 7.8 at
        SS and 5.5 at FF. The wires' delay varied by half with the layers the
        router took, which the prediction had not foreseen, and hold cells
-       came back on extracted wires for 279 bits.
+       came back on extracted wires for 231 bits of the kept layout.
    * - 27
      - The plan gave the FF need as about 45 ps of data delay, which is
        only the clock gap; with 8 ps uncertainty and the hold time the need

@@ -1520,3 +1520,14 @@ resistance differed by half, so that bits of the same placed legs ended
 24 ps apart at SS. Keeping the legs to two layers made them detour on
 crowded tracks. The layouts tried and what each showed are in runs,
 Release 1.3.1.
+
+The class is still open: sign-off reads -7.2 ps on 46 bits (release 1.3:
+-11.0 on 44), hold +1.3 ps at SS and +8.1 at FF. Every bit's setup slack
+plus 1.105 times its SS hold slack is at least 19.2 ps, enough for both
+with about 9 ps each if it were split evenly; the wire's spread with the
+router's layers, hold cells of 19 to 22 ps and the flow's timer reading the
+header's setup about 11 ps better than sign-off keep the layout from
+splitting it. The next levers are a step on the routed database that sizes
+each bit's driver, turning buffer and hold cell to sit in the middle of its
+window by sign-off's own timing, and a cut of insertion, which widens every
+bit's window by about 0.29 ps a ps.
