@@ -97,7 +97,9 @@ For the chip, these differ from release 1.3:
   bits (-11.0 in release 1.3); the upstream stage must deliver the header
   7.2 ps inside its budget until the class is closed.
 - **Clock latency** (mean arrival of the top's registers, midway between
-  early and late, sign-off timing of each release's layout): ``clk`` 575.8
+  early and late; ``make f1125-header-parts`` on sign-off timing of each
+  release's layout, DEF ``72505768...`` of 48d18dd and ``482a331e...`` of
+  7a05d39): ``clk`` 575.8
   ps at SS and 342.4 ps at FF (release 1.3: 576.0 and 342.6); ``cfg_clk``
   304.7 and 163.9 (305.8 and 164.4); the scan clocks in shift, from each
   pin's edge, 637.9 and 361.3 for ``scan_clk[0]`` (643.2 and 365.3), 664.5

@@ -524,6 +524,28 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `release-1.3.1`_ (release 1.3's top at sign-off, timing and power only, for the measurements)
+     - prs_top_f1125
+     - 7a05d39's scripts (DEF 482a331e)
+     - sign-off timing and power of a rebuilt layout
+     - -11.0 (header inputs, 44 endpoints)
+     - -110.7
+     - +5.2 at FF, +6.0 at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-1.3.1`_ (layout 6 at sign-off, timing only, before the run of record)
+     - prs_top_f1125
+     - 48d18dd
+     - sign-off timing of the working build (DEF 72505768)
+     - -7.2 (header inputs, 46 endpoints)
+     - -97.2
+     - +1.3 at SS, +8.1 at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `release-1.3.1`_ (layouts 1 to 7 of the header lever, the flow's timer)
      - prs_top_f1125
      - 48d18dd and trials before it
