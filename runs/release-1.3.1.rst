@@ -720,9 +720,10 @@ build, each with its own output folder:
 CI
 --
 
-``.ci/run`` with HOME empty passed from a clean clone of 09dec9a in 1,297 s
-(16 steps, the grade's partition through global placement with its early
-sign-off included); the commits after it change records and documents only.
+``.ci/run`` with HOME empty passed from clean clones of 09dec9a and of
+9af3784, in 1,297 s each (16 steps, the grade's partition through global
+placement with its early sign-off included); the commits after 09dec9a
+change records and documents only.
 
 Hand-off
 --------
