@@ -249,6 +249,7 @@ eq-$(DESIGN): $(B)/$(EQ_STAGE)/done.sha
 .PHONY: eq-$(DESIGN)
 include tools/top.mk
 include tools/views.mk
+include tools/eco.mk
 
 # The top reads the partition's abstract and timing views.
 $(TOP_B)/synth/inputs.sha: $(BUILD)/prs_engine/views/done.sha
@@ -268,28 +269,31 @@ readme-image-$(TOP): doc/images/$(TOP).png
 # HAND-OFF
 # One folder a level with its layout, abstract, timing views, netlist,
 # parasitics and the constraints of each mode, and the scan map beside the
-# top's. make handoff gathers release 1.2, the ECO'd partition and the top
-# on it; make handoff-1.1 gathers the frozen release.
+# top's. make handoff gathers release 1.2.1, the ECO'd partition and the
+# ECO'd top on it; make handoff-1.1 gathers the frozen release. The constraints are
+# written from the final layout as plain SDC, one file a mode (handoff.mk),
+# and handoff.mk names the constraints folder of each build folder.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 
-# $(1) level, $(2) its build folder, $(3) the hand-off folder and $(4) the
-# folder of the mode constraints, where they are not the release's
+# $(1) level, $(2) its build folder and $(3) the hand-off folder, where it is
+# not the release's
 define handoff_level
 	rm -rf $(or $(3),$(HANDOFF_DIR))/$(1) && mkdir -p $(or $(3),$(HANDOFF_DIR))/$(1)
 	cp $(2)/final/$(1).gds $(2)/views/$(1).lef $(2)/views/$(1).v $(or $(3),$(HANDOFF_DIR))/$(1)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef) $(or $(3),$(HANDOFF_DIR))/$(1)/
-	cp $(foreach mode,$(HANDOFF_MODES),$(or $(4),constraints/)$(1)_$(mode).sdc) $(or $(3),$(HANDOFF_DIR))/$(1)/
+	$(MAKE) --no-print-directory macro-libs $(call handoff_sdc_files,$(1),$(2))
+	cp $(call handoff_sdc_files,$(1),$(2)) $(or $(3),$(HANDOFF_DIR))/$(1)/
 endef
 
 define handoff_list
 	@cd $(or $(1),$(HANDOFF_DIR)) && find . -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
 endef
 
-handoff: gds-eco-prs_engine views-eco-prs_engine gds-eco-$(TOP) views-eco-$(TOP) scan-map-eco-$(TOP)
+handoff: gds-eco-prs_engine views-eco-prs_engine gds-ack-$(TOP) views-ack-$(TOP) scan-map-eco-$(TOP)
 	@$(call handoff_level,prs_engine,$(ECO_B))
-	@$(call handoff_level,$(TOP),$(ECO_TOP_B))
-	@cp $(ECO_TOP_B)/scan_map/scan_map.csv $(ECO_TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
+	@$(call handoff_level,$(TOP),$(ACK_TOP_B))
+	@cp $(ACK_TOP_B)/scan_map/scan_map.csv $(ACK_TOP_B)/scan_map/scan_map.txt $(HANDOFF_DIR)/$(TOP)/
 	$(call handoff_list)
 
 handoff-1.1: gds-prs_engine views-prs_engine gds-$(TOP) views-$(TOP) scan-map-$(TOP)
@@ -309,6 +313,9 @@ include checks.mk
 # RELEASE 1.2 ECO
 include eco/eco.mk
 
+# RELEASES 1.2.1 AND 1.3.2: THE CONTROL ACKNOWLEDGE MEND
+include eco-ack/ack.mk
+
 # RELEASE 1.3: THE 1.125 GHZ SPEED GRADE
 include grade/f1125.mk
 
@@ -326,6 +333,9 @@ macro-libs: $(MACRO_POWERLESS_LIBS)
 
 .PHONY: macro-libs
 
+# SELF-CONTAINED HAND-OFF CONSTRAINTS
+include handoff.mk
+
 # SIGN-OFF
 # Release 1.2 (make signoff): the frozen release 1.1 databases of both levels
 # are built as the ECO's start, the ECO is applied to the partition and
@@ -340,9 +350,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := gds-prs_engine views-prs_engine finish-$(TOP) power_sources-$(TOP) \
   eco-tree synth-eco-prs_engine eco-prs_engine eq-eco-prs_engine test-eq-eco gds-eco-prs_engine views-eco-prs_engine \
-  image-eco-prs_engine gds-eco-$(TOP) views-eco-$(TOP) \
+  image-eco-prs_engine ack-tree synth-ack-$(TOP) eco-ack-$(TOP) gds-ack-$(TOP) views-ack-$(TOP) \
   signoff-eco-prs_engine signoff-eco-$(TOP) signoff-eco-prs_engine_shift signoff-eco-$(TOP)_shift \
-  bench-eco bench-eco-frozen-rtl bench-frozen-eco-rtl checks-eco-prs_engine checks-eco-$(TOP) test-checks
+  bench-eco bench-eco-frozen-rtl bench-frozen-eco-rtl bench-ack bench-ack-base-rtl bench-base-ack-rtl \
+  checks-eco-prs_engine checks-eco-$(TOP) test-checks
 SIGNOFF_STEPS_1.1 := gds-prs_engine views-prs_engine image-prs_engine gds-$(TOP) image-$(TOP) \
   signoff-prs_engine signoff-$(TOP) signoff-prs_engine_shift signoff-$(TOP)_shift \
   checks-prs_engine checks-$(TOP) test-checks
@@ -409,15 +420,16 @@ ci-early-prs_engine: $(B)/scan_stitch/done.sha macro-libs
 ci-early-prs_top: $(TOP_B)/synth/done.sha $(TOP_B)/power_sources/done.sha macro-libs
 	signoff run signoff/prs_top.toml --early $(TOP_B)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early-prs_top
 
-# Release 1.2: the patched bench and its mutants, on the patched RTL.
-ci-bench-eco-prs_top: macro-libs eco-tree $(TOP_B)/power_sources/done.sha
+# Releases 1.2.1 and 1.3.2: the mended bench and its mutants, on the mended
+# RTL.
+ci-bench-eco-prs_top: macro-libs eco-tree ack-tree $(TOP_B)/power_sources/done.sha
 	signoff run signoff/prs_top_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-eco-prs_top
 
-ci-bench-eco-prs_engine: macro-libs eco-tree
+ci-bench-eco-prs_engine: macro-libs eco-tree ack-tree
 	signoff run signoff/prs_engine_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bench-eco-prs_engine
 
 CI_STEPS := ci-lock ci-bench-prs_top ci-bench-prs_engine ci-bench-eco-prs_top ci-bench-eco-prs_engine bench-eco \
-  bench-eco-frozen-rtl ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
+  bench-eco-frozen-rtl bench-ack bench-ack-base-rtl ci-flow eq-$(DESIGN) ci-early-prs_engine ci-early-prs_top \
   bench-contexts test-checks xprop-$(TOP) scan-shift-$(DESIGN) ci-f1125
 
 ci: $(CI_STEPS)

@@ -181,6 +181,9 @@ test-scan-map:
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
+# Further constraints of a mode, read after its own file: the capture
+# mode's pin skew of the scan clocks in releases 1.2.1 and 1.3.2.
+FLAT_MORE_SDC_capture ?=
 
 $(FLAT_DIR)/$(TOP).spef: $(TOP_B)/finish/done.sha scripts/top_spef.tcl
 	@mkdir -p $(@D)
@@ -197,7 +200,8 @@ flat-timing-$(TOP): $(FLAT_DIR)/$(TOP).spef $(B)/views/done.sha
 	  if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
 	  for mode in $(FLAT_MODES); do \
 	    env $(FLAT_ENV) CORNER=$$corner MODE=$$mode CELL_LIBS="$$libs" \
-	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef SDC=$(dir $(TOP_SDC))$(TOP)_$$mode.sdc \
+	      PARTITION_SPEF=$(TOP_ENGINE_VIEWS)/prs_engine_$$corner.spef \
+	      SDC="$(dir $(TOP_SDC))$(TOP)_$$mode.sdc $$(test $$mode = capture && echo $(FLAT_MORE_SDC_capture))" \
 	      REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
 	      $(HIER_TIMER) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \

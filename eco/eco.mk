@@ -164,8 +164,9 @@ endif
 # rebuilding the layouts. The top's channels and cell origins are not run
 # again, since the top's placement and netlist are frozen.
 ECO_CHECK_DIR := $(BUILD)/checks-eco
+ECO_CHECK_RTL = $(ECO_TREE)/rtl
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) TOP_B=$(ECO_TOP_B) TOP_ENGINE_VIEWS=$(ECO_ENGINE_VIEWS) \
-  TOP_ENGINE_GDS=$(ECO_B)/final/$(DESIGN).gds XPROP_RTL=$(ECO_TREE)/rtl CHECK_DIR=$(ECO_CHECK_DIR) \
+  TOP_ENGINE_GDS=$(ECO_B)/final/$(DESIGN).gds XPROP_RTL=$(ECO_CHECK_RTL) CHECK_DIR=$(ECO_CHECK_DIR) \
   FLAT_DIR=$(BUILD)/flat-eco ABSTRACT_DIR=$(BUILD)/abstract-eco LIBERTY_SIGNOFF=$(BUILD)/signoff/$(TOP)_eco \
   -o $(ECO_B)/finish/done.sha -o $(ECO_B)/views/done.sha -o $(ECO_TOP_B)/finish/done.sha \
   -o $(ECO_TOP_B)/views/done.sha -o $(ECO_TOP_B)/power_sources/done.sha
@@ -176,10 +177,8 @@ ECO_TOP_CHECKS := scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-share
 checks-eco-prs_engine: $(ECO_B)/eco/done.sha $(ECO_B)/views/done.sha $(ECO_TREE)/done.sha
 	@$(ECO_CHECK_MAKE) checks-prs_engine
 
-checks-eco-$(TOP): $(ECO_B)/views/done.sha $(ECO_TOP_B)/views/done.sha $(ECO_TREE)/done.sha
-	@$(ECO_CHECK_MAKE) $(ECO_TOP_CHECKS)
 
-.PHONY: checks-eco-prs_engine checks-eco-$(TOP)
+.PHONY: checks-eco-prs_engine
 
 # PICTURES OF THE ECO
 # The whole ECO'd partition as the layout flow draws it, and for the README
@@ -209,22 +208,14 @@ readme-image-eco-$(DESIGN): doc/images/$(DESIGN)_eco.png
 signoff-eco-prs_engine: gds-eco-prs_engine views-eco-prs_engine synth-eco-prs_engine eco-tree macro-libs
 	signoff run signoff/prs_engine_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_eco
 
-signoff-eco-$(TOP): gds-eco-$(TOP) views-eco-$(TOP) eco-tree macro-libs
-	signoff run signoff/$(TOP)_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_eco
 
 signoff-eco-prs_engine_shift: gds-eco-prs_engine views-eco-prs_engine synth-eco-prs_engine eco-tree macro-libs
 	signoff run signoff/prs_engine_eco_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_eco_shift
 
-signoff-eco-$(TOP)_shift: gds-eco-$(TOP) views-eco-$(TOP) eco-tree macro-libs
-	signoff run signoff/$(TOP)_eco_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_eco_shift
 
-.PHONY: signoff-eco-prs_engine signoff-eco-$(TOP) signoff-eco-prs_engine_shift signoff-eco-$(TOP)_shift
+.PHONY: signoff-eco-prs_engine signoff-eco-prs_engine_shift
 
-# The chain and stagger-group map of the top on the ECO'd partition.
-scan-map-eco-$(TOP): $(ECO_B)/views/done.sha $(ECO_TOP_B)/views/done.sha
-	@$(ECO_CHECK_MAKE) scan-map-$(TOP)
 
-.PHONY: scan-map-eco-$(TOP)
 
 # PATHS THROUGH THE CHANGE
 # The worst paths from the P2 flags through the lookup request into the

@@ -12,7 +12,7 @@ F1125_VTS := R L SL
 F1125_VARS := BUILD=$(F1125_BUILD) RTL_FILES='$(F1125_RTL)' VTS='$(F1125_VTS)' \
   SDC=constraints/f1125/prs_engine.sdc TOP_SDC=constraints/f1125/prs_top.sdc \
   SETTINGS=flow/settings/prs_engine_f1125.tcl TOP_SETTINGS=flow/top/settings_f1125.tcl \
-  LIMITS=signoff/prs_engine_f1125.limits.toml CORE_PERIOD_NS=0.888888
+  LIMITS=signoff/prs_engine_f1125.limits.toml CORE_PERIOD_NS=0.888888 ACK_ENGINE=$(BUILD)/f1125/prs_engine
 F1125_MAKE = $(MAKE) --no-print-directory $(F1125_VARS)
 
 # Any rule of the release flow on the grade: make f1125-finish-prs_engine,
@@ -21,17 +21,18 @@ f1125-%: eco-tree
 	@$(F1125_MAKE) $*
 
 # DESIGN DESCRIPTIONS
-# Release 1.2's, with the grade's clock and flow constraints.
+# The mended tree's (release 1.3.2), with the grade's clock and flow
+# constraints.
 F1125_DESIGNS := $(F1125_BUILD)/design.json $(F1125_BUILD)/designs/prs_engine.json
 
-$(F1125_BUILD)/design.json: $(ECO_TREE)/done.sha scripts/grade_design.py
+$(F1125_BUILD)/design.json: $(ACK_TREE)/done.sha scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py $(ECO_TREE)/design.json --clock clk --period-ns 0.888888 \
+	python3 scripts/grade_design.py $(ACK_TREE)/design.json --clock clk --period-ns 0.888888 \
 	  --sdc constraints/f1125/prs_top.sdc --sdc constraints/f1125/prs_top_func.sdc --out $@
 
-$(F1125_BUILD)/designs/prs_engine.json: $(ECO_TREE)/done.sha scripts/grade_design.py
+$(F1125_BUILD)/designs/prs_engine.json: $(ACK_TREE)/done.sha scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py $(ECO_TREE)/designs/prs_engine.json --clock clk --period-ns 0.888888 \
+	python3 scripts/grade_design.py $(ACK_TREE)/designs/prs_engine.json --clock clk --period-ns 0.888888 \
 	  --sdc constraints/f1125/prs_engine.sdc --sdc constraints/f1125/prs_engine_func.sdc \
 	  --config flow/settings/prs_engine_f1125.tcl --out $@
 
@@ -44,6 +45,8 @@ designs-f1125: $(F1125_DESIGNS)
 # The shift variants differ only in their power workload.
 F1125_PARTITION := gds-prs_engine views-prs_engine
 F1125_TOP := power_sources-$(TOP) gds-$(TOP) views-$(TOP)
+# Release 1.3.2: the ECO of release 1.3.1's top, which is what ships.
+F1125_ACK_TOP := synth-ack-$(TOP) eco-ack-$(TOP) gds-ack-$(TOP) views-ack-$(TOP)
 
 layout-f1125: eco-tree
 	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
@@ -52,16 +55,16 @@ signoff-f1125-prs_engine: designs-f1125 macro-libs eco-tree
 	@$(F1125_MAKE) $(F1125_PARTITION)
 	signoff run signoff/prs_engine_f1125.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_f1125
 
-signoff-f1125-$(TOP): designs-f1125 macro-libs eco-tree
-	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
+signoff-f1125-$(TOP): designs-f1125 macro-libs eco-tree ack-tree
+	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP) $(F1125_ACK_TOP)
 	signoff run signoff/$(TOP)_f1125.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_f1125
 
 signoff-f1125-prs_engine_shift: designs-f1125 macro-libs eco-tree
 	@$(F1125_MAKE) $(F1125_PARTITION)
 	signoff run signoff/prs_engine_f1125_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/prs_engine_f1125_shift
 
-signoff-f1125-$(TOP)_shift: designs-f1125 macro-libs eco-tree
-	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP)
+signoff-f1125-$(TOP)_shift: designs-f1125 macro-libs eco-tree ack-tree
+	@$(F1125_MAKE) $(F1125_PARTITION) $(F1125_TOP) $(F1125_ACK_TOP)
 	signoff run signoff/$(TOP)_f1125_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)_f1125_shift
 
 .PHONY: layout-f1125 signoff-f1125-prs_engine signoff-f1125-$(TOP) signoff-f1125-prs_engine_shift signoff-f1125-$(TOP)_shift
@@ -70,16 +73,29 @@ signoff-f1125-$(TOP)_shift: designs-f1125 macro-libs eco-tree
 # The project's checks of both levels in the grade's make, on its folders,
 # with the patched RTL, the grade's clock and the grade's sign-off run as the
 # reference of the top's view check.
-F1125_CHECK_MAKE = $(F1125_MAKE) XPROP_RTL=$(ECO_TREE)/rtl LIBERTY_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_f1125
+F1125_CHECK_MAKE = $(F1125_MAKE) XPROP_RTL=$(ACK_TREE)/rtl LIBERTY_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_f1125
 
-checks-f1125-prs_engine: eco-tree
+# The top's checks run on the ECO'd top (release 1.3.2), whose layout stages
+# are those of release 1.3.1, so -o keeps that make from building them in
+# the ECO's folder. The channels and the cells by origin are left out, since
+# no start cell moved and the ECO's netlist descends from release 1.3.1's
+# synthesis, not from the mended one beside it.
+F1125_ACK_B := $(F1125_BUILD)/$(TOP)_ack
+F1125_ACK_CHECK_MAKE = $(F1125_CHECK_MAKE) TOP_B=$(F1125_ACK_B) CHECK_DIR=$(F1125_BUILD)/checks-ack \
+  FLAT_DIR=$(F1125_BUILD)/flat-ack ABSTRACT_DIR=$(F1125_BUILD)/abstract-ack FLAT_MORE_SDC_capture=$(ACK_SKEW_SDC) \
+  -o $(F1125_ACK_B)/finish/done.sha -o $(F1125_ACK_B)/views/done.sha \
+  -o $(F1125_ACK_B)/power_sources/done.sha -o $(F1125_ACK_B)/synth/done.sha -o $(F1125_ACK_B)/detail_place/done.sha
+F1125_ACK_TOP_CHECKS := scan-shift-$(TOP) xprop-$(TOP) xprop-netlist-$(TOP) cell-shares-$(TOP) scan-map-$(TOP) \
+  flat-timing-$(TOP) check-liberty-$(TOP) check-abstract-$(TOP) group-skew-$(TOP)
+
+checks-f1125-prs_engine: eco-tree ack-tree
 	@$(F1125_CHECK_MAKE) -k checks-prs_engine
 
-checks-f1125-$(TOP): eco-tree
-	@$(F1125_CHECK_MAKE) -k checks-$(TOP) group-skew-$(TOP)
+checks-f1125-$(TOP): eco-tree ack-tree
+	@$(F1125_ACK_CHECK_MAKE) -k $(F1125_ACK_TOP_CHECKS)
 
-scan-map-f1125-$(TOP): eco-tree
-	@$(F1125_CHECK_MAKE) scan-map-$(TOP)
+scan-map-f1125-$(TOP): eco-tree ack-tree
+	@$(F1125_ACK_CHECK_MAKE) scan-map-$(TOP)
 
 .PHONY: checks-f1125-prs_engine checks-f1125-$(TOP) scan-map-f1125-$(TOP)
 
@@ -112,6 +128,7 @@ readme-images-f1125: doc/images/prs_engine_f1125.png doc/images/$(TOP)_f1125.png
 # bad-input tests. Every step runs even when an earlier one fails.
 SIGNOFF_STEPS_F1125 := eco-tree designs-f1125 f1125-gds-prs_engine f1125-views-prs_engine f1125-image-prs_engine \
   f1125-power_sources-$(TOP) f1125-gds-$(TOP) f1125-views-$(TOP) f1125-image-$(TOP) \
+  ack-tree f1125-synth-ack-$(TOP) f1125-eco-ack-$(TOP) f1125-gds-ack-$(TOP) f1125-views-ack-$(TOP) \
   signoff-f1125-prs_engine signoff-f1125-$(TOP) signoff-f1125-prs_engine_shift signoff-f1125-$(TOP)_shift \
   checks-f1125-prs_engine checks-f1125-$(TOP) test-checks
 
@@ -123,10 +140,11 @@ signoff-f1125:
 # HAND-OFF OF THE GRADE
 F1125_HANDOFF_DIR := $(BUILD)/handoff-f1125
 
-handoff-f1125: layout-f1125 scan-map-f1125-$(TOP)
-	@$(call handoff_level,prs_engine,$(F1125_BUILD)/prs_engine,$(F1125_HANDOFF_DIR),constraints/f1125/)
-	@$(call handoff_level,$(TOP),$(F1125_BUILD)/$(TOP),$(F1125_HANDOFF_DIR),constraints/f1125/)
-	@cp $(F1125_BUILD)/$(TOP)/scan_map/scan_map.csv $(F1125_BUILD)/$(TOP)/scan_map/scan_map.txt $(F1125_HANDOFF_DIR)/$(TOP)/
+handoff-f1125: layout-f1125 ack-tree scan-map-f1125-$(TOP)
+	@$(F1125_MAKE) $(F1125_ACK_TOP)
+	@$(call handoff_level,prs_engine,$(F1125_BUILD)/prs_engine,$(F1125_HANDOFF_DIR))
+	@$(call handoff_level,$(TOP),$(F1125_ACK_B),$(F1125_HANDOFF_DIR))
+	@cp $(F1125_ACK_B)/scan_map/scan_map.csv $(F1125_ACK_B)/scan_map/scan_map.txt $(F1125_HANDOFF_DIR)/$(TOP)/
 	$(call handoff_list,$(F1125_HANDOFF_DIR))
 
 .PHONY: handoff-f1125

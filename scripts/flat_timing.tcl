@@ -48,7 +48,9 @@ check_annotation $::env(REPORT).annotation
 # The port budgets are taken against the mean arrival of the routed clock
 # tree, which now includes the partitions' own registers.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # REPORTS

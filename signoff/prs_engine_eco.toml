@@ -1,5 +1,5 @@
 include = "signoff/prs_engine.limits.toml"
-design = "build/eco/designs/prs_engine.json"
+design = "build/eco-ack/designs/prs_engine.json"
 
 # Release 1.2: the partition after the ECO of the extension label, against
 # the patched RTL and bench, and its netlist resynthesized from that RTL.

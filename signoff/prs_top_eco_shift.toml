@@ -1,7 +1,7 @@
 # The supply feed points stand under the bumps of the current die, so they
 # are read from the layout flow's own list (make power_sources-prs_top).
 include = ["signoff/prs_top.limits.toml", "build/prs_top/power_sources/power_sources.toml"]
-design = "build/eco/design.json"
+design = "build/eco-ack/design.json"
 
 # The four scan clocks come from the test controller at fixed phases.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
@@ -10,23 +10,49 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 [vars]
 engine_views = "build/prs_engine_eco/views"
 
-# Release 1.2: the frozen top on the partition after the ECO of the
-# extension label, against the patched RTL and bench.
+# Release 1.2.1: release 1.2's top after the ECO of the control
+# acknowledge and the hold cells for the scan clocks' pin skew in capture,
+# on the ECO'd partition, against the mended RTL and bench, with its netlist
+# resynthesized from that RTL.
 [files]
-synth = "build/prs_top/synth/prs_top.v"
-def = "build/prs_top_eco/final/prs_top.def"
-gds = "build/prs_top_eco/final/prs_top.gds"
+synth = "build/prs_top_ack/synth/prs_top.v"
+def = "build/prs_top_ack/final/prs_top.def"
+gds = "build/prs_top_ack/final/prs_top.gds"
 
 # FROZEN
-# The top's netlist, placement and wiring are those of the frozen release;
-# only the partition's layout inside its outline has changed. The top's
-# final layout is the frozen release's own file, which sign-off does not
-# take as a start, so the start is the frozen release's routed top ahead
-# of its fill cells, and base_layers (which counts fill) is left out.
+# The ECO may change the netlist and its logic, and nothing else. No flop is
+# added, so the clock tree stays too. The new cells take the place of fill
+# cells, which sign-off does not count as placed cells. The start is
+# release 1.2's top, which is release 1.1's final layout.
 [frozen]
-start = "build/prs_top/route/route.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+start = "build/prs_top/final/prs_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ECO TARGETS
+# From the plan of the change (Plan, Releases 1.2.1 and 1.3.2): two gates
+# for the held request and the hold cells at the 96 crossing ends that the
+# pin skew leaves short; no start cell moved or resized; the nets that gain
+# or lose a pin and their neighbours routed again. The counts were taken from the
+# ECO's first full run (runs, Release 1.2.1).
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 520
 
 # MODES
 [[mode]]
@@ -39,7 +65,7 @@ sdc = ["constraints/prs_top_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/prs_top_capture.sdc"]
+sdc = ["constraints/prs_top_capture.sdc", "constraints/prs_top_capture_skew.sdc"]
 
 # PORT BUDGETS
 # In functional mode every group carries clk, and the chains are timed on it

@@ -11,8 +11,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 # record times release 1.2's layout against this file by -D; an early run
 # can point engine_views at other views of the partition.
 [vars]
-top = "build/f1125/prs_top"
-top_synth = "build/f1125/prs_top/synth"
+top = "build/f1125/prs_top_ack"
+top_synth = "build/f1125/prs_top_ack/synth"
 engine = "build/f1125/prs_engine"
 engine_views = "build/f1125/prs_engine/views"
 engine_report = "build/signoff/prs_engine_f1125/report.json"
@@ -21,6 +21,43 @@ engine_report = "build/signoff/prs_engine_f1125/report.json"
 synth = "$top_synth/prs_top.v"
 def = "$top/final/prs_top.def"
 gds = "$top/final/prs_top.gds"
+
+# FROZEN
+# Release 1.3.2: release 1.3.1's top after the ECO of the control
+# acknowledge and the hold cells for the scan clocks' pin skew in capture,
+# against the mended RTL and bench. The ECO may change the netlist and its
+# logic, and nothing else. No flop is added, so the clock tree stays too.
+# The new cells take the place of fill cells, which sign-off does not count
+# as placed cells.
+[frozen]
+start = "build/f1125/prs_top/final/prs_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ECO TARGETS
+# From the plan of the change (Plan, Releases 1.2.1 and 1.3.2): two gates
+# for the held request and the hold cells at the 44 crossing ends that the
+# pin skew leaves short; no start cell moved or resized; the nets that gain
+# or lose a pin and their neighbours routed again. The counts were taken
+# from the ECO's first full run (runs, Release 1.3.2).
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 320
 
 # MODES
 [[mode]]
@@ -33,7 +70,7 @@ sdc = ["constraints/f1125/prs_top_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/f1125/prs_top_capture.sdc"]
+sdc = ["constraints/f1125/prs_top_capture.sdc", "constraints/prs_top_capture_skew.sdc"]
 
 # PORT BUDGETS
 # In functional mode every group carries clk, and the chains are timed on it
