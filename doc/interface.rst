@@ -10,7 +10,8 @@ from it alone.
 
 All core ports are synchronous to the rising edge of ``clk`` and all control
 ports to the rising edge of ``cfg_clk``. Bit 0 is the least significant bit of
-every field.
+every field. A change given as N cycles after an event is made at the Nth
+rising edge of the port's clock after the event, at the latest.
 
 Top ports
 ---------
@@ -202,6 +203,10 @@ Labels, section 3). A label pass takes the first of these rules that applies:
    hit records the entry's 11-bit action, which replaces any action recorded
    by an earlier hit.
 
+The transitions come from the label values and S bits alone, by these rules
+and the ones below: the next label pass, the inner pass or the end of the
+parse. The table's action steers only the inner pass, by its pseudowire bit.
+
 The miss flag thus sends the header to the slow path for a table miss, a
 reserved ESPL or an XL at the bottom of the stack. In each case the parse ends
 with that label pass, inner type and inner field are 0, and the too-deep flag
@@ -320,7 +325,9 @@ Result
        bottom entry (release 1.2); send to the slow path
 
 Results leave in exactly the order in which their headers were accepted,
-whichever engine parsed them. No header is dropped or duplicated outside a
+whichever engine parsed them. With the block idle and ``res_ready`` high, a
+result is transferred 10 + 6n or 11 + 6n cycles after its header, for a
+parse of n passes. No header is dropped or duplicated outside a
 core reset.
 
 Label table
@@ -379,7 +386,8 @@ and have no effect.
      - RO
      - Bit 0: the core is out of reset and its clear walk has ended. Bit 1:
        the core side of the request handshake is busy. Both are seen through
-       synchronizers.
+       synchronizers. A read raised in the first two ``cfg_clk`` cycles after
+       ``cfg_rst_n`` rises reads bit 0 as 0.
    * - 0x0008
      - ``PARAM``
      - RO
@@ -426,7 +434,9 @@ their snapshots. Reads of the write-only registers return 0.
 Counters, snapshots and reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter read returns the snapshot and never the live counter, so traffic
+Headers go to the engines that hold a credit in round-robin order, starting
+at engine 0 after a core reset. A counter read returns the snapshot and never
+the live counter, so traffic
 between two ``CNT_SNAP`` writes leaves every read unchanged. ``CNT_SNAP``
 copies all 24 counters in one core cycle, between the request and its
 acknowledge. An event counted in that cycle is not in the copy and appears in
@@ -451,18 +461,25 @@ Requests
 ~~~~~~~~
 
 A requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
-and holds all four until the port raises ``cfg_ack`` for one cycle. Read data
-is on ``cfg_rdata`` in that cycle and is 0 otherwise. The requester then
+and holds all four until the port raises ``cfg_ack`` for one cycle.
+``cfg_rdata`` is 0 in every cycle but the acknowledge of a read, in which it
+carries the read data. The requester then
 lowers ``cfg_req`` for at least one cycle before the next request. A request
 that is not acknowledged stays pending for as long as it is held.
 
 ``ID``, ``STATUS``, ``PARAM`` and the three staging registers are served in
 the control domain within four cycles. ``TBL_WRITE``, ``CNT_SNAP`` and the
-counter reads need the core domain. They are carried over by a level
-handshake and take about 15 ``cfg_clk`` cycles, or longer while an engine
-waits for a free bank. Such a request is not acknowledged while the core is in
-reset or in its clear walk. It waits, and is carried out once the walk has
-ended.
+counter reads need the core domain. Every other access (an unlisted address,
+a write of a read-only register, a read of ``TBL_WRITE`` or ``CNT_SNAP``) is
+served in the control domain, during a core reset too.
+
+A request that needs the core domain is carried over by a level handshake.
+With the core idle, ``cfg_ack`` is seen at the seventh ``cfg_clk`` edge after
+``cfg_req`` rises. An engine that waits for a free bank commits a table write
+at most 16 core cycles later, which is at most four more ``cfg_clk`` edges,
+so the acknowledge comes by the eleventh edge. Such a request is not
+acknowledged while the core is in reset or in its clear walk. It waits, and
+is carried out once the walk has ended.
 
 Table writes against lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +517,7 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside, each in its
-own domain. A reset must be low for at least one period of its clock, and
+own domain. A reset must be low for at least two periods of its clock, and
 that clock must run while the reset is low, because every flop is reset
 synchronously. While ``scan_mode`` is 1 the synchronizers are bypassed.
 
@@ -522,7 +539,7 @@ Core reset alone (``rst_n``):
   entry is in the table when it is acknowledged.
 - A counter read that is pending when the reset comes is carried out after
   the walk and returns the cleared snapshot, 0. A read already completed in
-  the core can still be acknowledged with the old snapshot up to about three
+  the core can still be acknowledged with the old snapshot up to three
   ``cfg_clk`` cycles after ``rst_n`` falls.
 - Requests served in the control domain (``ID``, ``STATUS``, ``PARAM`` and
   the staging registers) are served during the reset and the walk as at any
@@ -530,20 +547,30 @@ Core reset alone (``rst_n``):
 - Control registers, including the staging registers, keep their values.
 - The reset clears the table, so every entry written before it is lost,
   whether or not its write was acknowledged. A table write that completed
-  just before the reset can still be acknowledged up to about three
+  just before the reset can still be acknowledged up to three
   ``cfg_clk`` cycles after ``rst_n`` falls.
 
 Control reset alone (``cfg_rst_n``):
 
-- ``cfg_ack`` falls and the port returns to idle. The staging registers clear
-  to 0.
+- The reset reaches the port at the third ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls, or the fourth where the fall comes close to an edge.
+  From then on ``cfg_ack`` stays low and the port is idle. The staging
+  registers clear to 0.
+- A requester lowers ``cfg_req`` when ``cfg_rst_n`` falls, and stages a
+  table write again after the reset. The port serves a request only in
+  cycles in which ``cfg_req`` is still high, so a request that has been
+  lowered is never acknowledged.
 - A table write that the core side has already taken is completed in every
   engine but is not acknowledged.
 - The synchronized busy level resets to busy. The port acknowledges no request
   that needs the core domain until the core side has been seen idle through
   both synchronizer stages, so an acknowledge from before the reset can never
-  end a new request. A request raised in the first cycle after the reset is
-  held pending and served after that.
+  end a new request. A request raised while ``cfg_rst_n`` is low, or in the
+  first cycle after it rises, is held pending and served after the reset.
+  The exception is a request served in the control domain and raised before
+  the second ``cfg_clk`` edge after the fall: it can still be served, with
+  its own data, before the reset reaches the port, and a staging register
+  that it writes is then cleared by the reset.
 - A counter read that the core side has already taken is completed there
   and its data is dropped. The first request after the reset is served on
   its own, and returns its own data, never the data of the dropped read.
