@@ -487,3 +487,53 @@ Rows 24 to 27 are the cases that broke it as first written.
      - Measured on release 1.3: 60.4 (func) and 61.4 (shift and capture)
        at FF, and 98.5 and 105.8 at SS, which binds as much (runs, Release
        1.3.1).
+
+Releases 1.2.1 and 1.3.2
+------------------------
+
+These cases were found in the released design, not in a review of its plan,
+and are answered by the ECO of releases 1.2.1 and 1.3.2 (Plan, Releases
+1.2.1 and 1.3.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 28
+     - A control-domain read is sampled, ``cfg_rst_n`` falls before the
+       next edge and the requester lowers ``cfg_req``. The port still
+       acknowledges it, and a read raised while the pin is low ends with
+       the old data, because the acknowledge came from the registered
+       request alone and the reset reaches the port two cycles late.
+     - serious
+     - Every term that reads the registered request also reads the live
+       pin; a top ECO of two cells.
+     - Bench cases "stale acknowledge" and "one-period reset" in the
+       control reset run: fail on release 1.2's RTL, pass on the mended
+       RTL and netlists (runs, Releases 1.2.1 and 1.3.2).
+   * - 29
+     - The four scan clocks come from separate pins and rise together in
+       capture, but the capture constraints proved hold between groups
+       against no skew at the pins, and the notes gave the chip no bound.
+     - serious
+     - 50 ps of pin skew in the capture constraints between any two scan
+       clocks, and hold cells where that takes the margin; the bound is in
+       the integration notes.
+     - Capture hold at FF with the skew: -13.4 and -20.1 ps before the ECO
+       (own timing), +1.4 ps after it on release 1.2.1 (sign-off).
+   * - 30
+     - The hand-off SDC files source the sign-off command's helper and set
+       port delays through it, so another timer reads nothing, and with an
+       ideal clock the budgets count from the clock pin.
+     - minor
+     - The hand-off writes plain SDC from the final layout, each port delay
+       against a named reference pin, clocks propagated, insertion per
+       corner in a comment.
+     - ``check-handoff-sdc``: every port group within 1.5 ps (partition)
+       and 4.0 ps (top) of sign-off's constraints at every corner;
+       ``test-handoff-sdc`` fails three bad files.

@@ -45,12 +45,31 @@ repository.
        with the kit's cut resistances, ending at the partitions' pins
      - ``prs_engine_{slow,typical,fast}.spef``
    * - SDC
-     - ``prs_top_{func,shift,capture}.sdc``
-     - ``prs_engine_{func,shift,capture}.sdc``
+     - ``prs_top_{func,shift,capture}.sdc``, plain SDC written from the
+       final layout
+     - ``prs_engine_{func,shift,capture}.sdc``, the same
    * - Chain and stagger-group map
      - ``scan_map.txt`` and ``scan_map.csv``, every chain of both levels
        (see `Scan`_)
      -
+
+The SDC files are sign-off's mode constraints as the timer resolves them on
+the final layout, written out with no script or helper, so any SDC reader
+takes them as they stand. Every input and output delay counts from its
+clock's arrival at one named register clock pin (``-reference_pin``), the
+register nearest the mean insertion of its clock's registers at the slow,
+typical and fast corners together. The budgets (612 ps on the header and
+423 ps on the result interface at the top) thus count from the registers'
+mean clock arrival, not from the clock port. The files set every clock
+propagated and are meant for timing with the extracted parasitics. A
+comment above the port delays gives the mean insertion of each clock at each
+corner (for release 1.2.1's ``clk``, 538.5 ps at slow, 399.2 ps at typical
+and 320.3 ps at fast). A timer that keeps the clocks ideal must add that
+insertion as clock latency, or the budgets count from the clock port.
+Timed at their ports against sign-off's own constraints, every port group
+agrees within 0.65 ps at the partition and 2.9 ps at the top, the one
+reference register against sign-off's pick at each corner (own check
+``check-handoff-sdc``).
 
 The kit has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics under each corner's name. Both levels'
@@ -77,6 +96,34 @@ the chip as budgets: every port is held to 2.0 ns on its group's scan clock
 the phases and the ``scan_en`` rule. The chip's test flow times its own side
 of the scan ports against those budgets and needs no timing view of the
 block in test.
+
+Releases 1.2.1 and 1.3.2: control acknowledge and capture skew
+--------------------------------------------------------------
+
+Release 1.2.1 replaces release 1.2 and release 1.3.2 replaces the grade's
+release 1.3.1. Each is its predecessor's top after one ECO on the routed
+database (Plan, Releases 1.2.1 and 1.3.2), on the same partition. ``make
+handoff`` gathers release 1.2.1 and ``make handoff-f1125`` release 1.3.2.
+
+For the chip, these differ from the releases they replace:
+
+- **Control port.** A request is acknowledged only while ``cfg_req`` is
+  still high, so a request lowered at a control reset is never
+  acknowledged, and a request raised during the reset is served after it
+  with its own data (Interface, Resets). A control reset must now last at
+  least two ``cfg_clk`` periods.
+- **Scan clocks in capture.** The four capture edges must reach the pins
+  within 50 ps of each other (see `Scan`_). Hold cells were added where
+  that skew would have taken the margin: 389 on release 1.2.1's top and
+  248 on release 1.3.2's, all on the paths between the control core and
+  the columns.
+- **Views.** The top's netlist, SPEF and timing views are new. Its LEF,
+  pins, bumps, outline, clock tree and every start cell's place are those
+  of the release it replaces (sign-off's frozen check), and the partition's
+  views are unchanged.
+- **Constraints.** The SDC files of the hand-off are written from the final
+  layout and read on their own (see `Hand-off`_).
+- **Chain map.** The same chains, groups and flop order.
 
 Release 1.3.1: the grade's header inputs
 ----------------------------------------
@@ -334,7 +381,9 @@ power-up. The chip must keep three rules:
 
 - ``clk`` must run while ``rst_n`` is low, and ``cfg_clk`` while
   ``cfg_rst_n`` is low, because every flop is reset synchronously.
-- Each reset must stay low for at least one period of its own clock.
+- Each reset must stay low for at least two periods of its own clock,
+  because a pulse of exactly one period can be missed by the first flop of
+  its synchronizer.
 - After a core reset the upstream stage waits for ``hdr_ready``, which stays
   low until every engine has cleared its table. Control requests that need
   the core are held until then and acknowledged afterwards.
@@ -403,8 +452,16 @@ both corners. With the four phases ideal at the pins, the closest pair is
 1.171 ns apart at SS and 1.206 ns at FF (group skew check, make signoff,
 3a7d1e1). Any skew between the four ``scan_clk`` pins, as the chip delivers
 them, comes off this spacing, so it must stay under 171 ps at SS and 206 ps
-at FF. The test
-controller drives the four phases from their own ports.
+at FF. The test controller drives the four phases from their own ports.
+
+In capture the four scan clocks rise together, and paths between the groups
+are live: the header broadcast from group 0, the result links into the
+egress in group 3, and the table broadcast and counter reads with their
+returns between group 1 and every column. The chip must deliver the four
+capture edges within 50 ps of each other at the pins, at SS and at FF. The
+capture constraints add that skew to the uncertainty of every path from one
+scan clock to another, so sign-off proves hold with it, and hold cells stand
+where the skew would otherwise take the margin.
 
 ``scan_en`` changes only while all four scan clocks are held low, with one
 whole period (5.0 ns) of quiet before and after the change. The change is
@@ -416,7 +473,8 @@ pattern runs as follows:
    ``cfg_rst_n`` high, and shift the pattern in on the staggered phases.
 2. Hold all scan clocks low for one period, lower ``scan_en``, and hold them
    low for one more period.
-3. Pulse all four scan clocks together once to capture.
+3. Pulse all four scan clocks together once to capture, their edges within
+   50 ps of each other at the pins.
 4. Hold all scan clocks low for one period, raise ``scan_en``, and hold them
    low for one more period.
 5. Shift the result out, overlapped with the next pattern in.

@@ -1531,3 +1531,58 @@ splitting it. The next levers are a step on the routed database that sizes
 each bit's driver, turning buffer and hold cell to sit in the middle of its
 window by sign-off's own timing, and a cut of insertion, which widens every
 bit's window by about 0.29 ps a ps.
+
+Releases 1.2.1 and 1.3.2: control acknowledge and capture skew
+--------------------------------------------------------------
+
+Both products get the same change to their top, as an ECO on the routed
+database: release 1.2's top (the layout of release 1.1 on release 1.2's
+partition) becomes release 1.2.1, and the grade's release 1.3.1 top becomes
+release 1.3.2. The partitions, outlines, floorplans, pins, chains, clock
+trees and interface times stay as they are.
+
+The control port used to acknowledge a request served in the control
+domain from its registered request alone, one cycle after the sample. The
+control reset reaches the port two cycles after the pin, so a request that
+the requester lowered at the fall could still be acknowledged, and a new
+request raised in between took that acknowledge and the old data. The port
+now takes a request as held only while the live ``cfg_req`` is high too,
+in every term that reads the registered request: the control-domain
+acknowledge, the launch into the core domain, the end of a core request and
+the return to idle. In the netlist the loads of the request register's QN
+move onto one OR gate of QN and the inverted pin (two cells), and the scan
+chain stays on QN.
+
+The chip's four scan clocks rise together in capture, and the capture
+constraints so far proved hold between the groups against no pin skew at
+all. We allow 50 ps between any two of the four pins at SS and at FF, the
+same bound as the block's own spread of group insertion, and add it to the
+uncertainty of every path from one scan clock to another. Timed so on the
+released layouts, the worst such hold ends at FF are the counter read data
+from the control core into the columns' read registers, the table broadcast
+into column 2 and the done and ready returns, -13.4 ps on release 1.2's top
+and -20.1 ps on release 1.3.1's (the project's capture skew timing, openroad's
+extraction). The ECO puts hold cells on these ends only, with every other net
+and cell held from the repair, to a margin of 8 ps in the router's timer,
+which reads hold some 5 ps better than sign-off. Setup through them stays
+far from its limit: timed the same way after the ECO, the worst of these
+ends keeps 106.1 ps of setup at SS in func on release 1.2.1 and 135.1 ps on
+release 1.3.2.
+
+ECO targets, from the ECO's first full run on each top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1
+     - Release 1.3.2
+   * - Cells added (two gates and the hold cells)
+     - 400
+     - 260
+   * - Cells removed, resized or moved
+     - 0
+     - 0
+   * - Nets routed again
+     - 520
+     - 320
