@@ -590,6 +590,50 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `release-1.2.1`_ (the top ECO, the router's timer, release 1.2.1)
+     - prs_top_eco
+     - efa1caa
+     - ECO on the routed top: edit, hold at 96 crossing ends, routing
+     - -6.8 (the flow's scan paths into the control port)
+     - -6.8
+     - +8.1 capture at FF with 50 ps skew (-6.4 before)
+     - n/a
+     - 0 router violations
+     - 37,417 placed (391 added)
+     - 5,912.1 cells
+   * - `release-1.2.1`_ (the top ECO, the router's timer, release 1.3.2)
+     - prs_top_f1125
+     - efa1caa
+     - ECO on the routed top: edit, hold at 44 crossing ends, routing
+     - +4.4
+     - 0
+     - +7.7 capture at FF with 50 ps skew (-18.4 before)
+     - n/a
+     - 0 router violations
+     - 36,566 placed (250 added)
+     - 5,842.6 cells
+   * - `release-1.2.1`_ (make signoff-eco-prs_engine and -prs_top, SIGNOFF PASS and OPEN on crossings)
+     - prs_engine_eco, prs_top_eco
+     - efa1caa
+     - sign-off in the working checkout
+     - +49.8 partition, +4.7 top
+     - 0
+     - +8.5 partition, +1.4 top (capture, FF, with skew)
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,731 synthesized (mended top, sign-off count), 37,417 routed
+     - 150,702 um2 die
+   * - `release-1.2.1`_ (make signoff-f1125-prs_engine and -prs_top, SIGNOFF PASS and OPEN on crossings and slack)
+     - prs_engine_f1125, prs_top_f1125
+     - efa1caa
+     - sign-off in the working checkout
+     - +25.7 partition, -7.2 top (header inputs, 46 endpoints)
+     - -95.4 top
+     - +8.1 partition, +1.3 top at SS, +2.8 top capture at FF with skew
+     - 0
+     - 0 on 308 of 1,540 windows
+     - 19,117 synthesized (mended top, sign-off count), 36,566 routed
+     - 150,702 um2 die
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb
@@ -624,3 +668,4 @@ The RTL freeze and the top outline that goes with it are recorded in
 .. _f1125-cost: f1125-cost.rst
 .. _release-1.3: release-1.3.rst
 .. _release-1.3.1: release-1.3.1.rst
+.. _release-1.2.1: release-1.2.1.rst

@@ -63,32 +63,32 @@ prs_top,wire_length_um,724112
 prs_top_eco,bench_hdr_per_kcycle,1000
 prs_top_eco,bench_window_end_ns,5892
 prs_top_eco,bench_window_start_ns,3066
-prs_top_eco,cell_area_um2,5876.6
+prs_top_eco,cell_area_um2,5912.15
 prs_top_eco,core_area_um2,150702
 prs_top_eco,die_area_um2,150702
 prs_top_eco,excepted_endpoints,772
 prs_top_eco,exceptions,14
-prs_top_eco,hold_slack_ns,0.005252
+prs_top_eco,hold_slack_ns,0.001399
 prs_top_eco,max_delays_ns,6.84118
 prs_top_eco,period_ns,0.941176
-prs_top_eco,power_mw,220.734
-prs_top_eco,setup_slack_ns,0.004734
-prs_top_eco,synth_cells,19119
+prs_top_eco,power_mw,220.735
+prs_top_eco,setup_slack_ns,0.004723
+prs_top_eco,synth_cells,19731
 prs_top_eco,timed_endpoints,68390
-prs_top_eco,wire_length_um,724112
+prs_top_eco,wire_length_um,724628
 prs_top_f1125,bench_hdr_per_kcycle,1000
 prs_top_f1125,bench_window_end_ns,5693
 prs_top_f1125,bench_window_start_ns,3029
-prs_top_f1125,cell_area_um2,5821.28
+prs_top_f1125,cell_area_um2,5842.59
 prs_top_f1125,core_area_um2,150702
 prs_top_f1125,die_area_um2,150702
 prs_top_f1125,excepted_endpoints,784
 prs_top_f1125,exceptions,14
-prs_top_f1125,hold_slack_ns,0.001286
+prs_top_f1125,hold_slack_ns,0.001287
 prs_top_f1125,max_delays_ns,6.78889
 prs_top_f1125,period_ns,0.888888
-prs_top_f1125,power_mw,232.568
-prs_top_f1125,setup_slack_ns,-0.007236
-prs_top_f1125,synth_cells,19088
+prs_top_f1125,power_mw,232.57
+prs_top_f1125,setup_slack_ns,-0.007198
+prs_top_f1125,synth_cells,19117
 prs_top_f1125,timed_endpoints,68390
-prs_top_f1125,wire_length_um,750646
+prs_top_f1125,wire_length_um,750919
