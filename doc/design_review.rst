@@ -525,7 +525,8 @@ and are answered by the ECO of releases 1.2.1 and 1.3.2 (Plan, Releases
        clocks, and hold cells where that takes the margin; the bound is in
        the integration notes.
      - Capture hold at FF with the skew: -13.4 and -20.1 ps before the ECO
-       (own timing), +1.4 ps after it on release 1.2.1 (sign-off).
+       (own timing), +1.4 ps after it on release 1.2.1 and +2.8 ps on
+       release 1.3.2 (sign-off).
    * - 30
      - The hand-off SDC files source the sign-off command's helper and set
        port delays through it, so another timer reads nothing, and with an

@@ -1,8 +1,10 @@
 include = "signoff/prs_engine.limits.toml"
 design = "build/eco-ack/designs/prs_engine.json"
 
-# Release 1.2: the partition after the ECO of the extension label, against
-# the patched RTL and bench, and its netlist resynthesized from that RTL.
+# Release 1.2's partition after the ECO of the extension label, in
+# release 1.2.1 against the mended RTL and bench, with its netlist
+# resynthesized from release 1.2's RTL, whose partition files the mend
+# leaves as they are.
 [files]
 synth = "build/prs_engine_eco/synth/prs_engine.v"
 def = "build/prs_engine_eco/final/prs_engine.def"

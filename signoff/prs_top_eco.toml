@@ -33,7 +33,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # for the held request and the hold cells at the 96 crossing ends that the
 # pin skew leaves short; no start cell moved or resized; the nets that gain
 # or lose a pin and their neighbours routed again. The counts were taken from the
-# ECO's first full run (runs, Release 1.2.1).
+# ECO's first full run (runs, Releases 1.2.1 and 1.3.2).
 [[goal]]
 figure = "cells_added"
 max = 400
