@@ -528,7 +528,7 @@ and are answered by the ECO of releases 1.2.1 and 1.3.2 (Plan, Releases
        (own timing), +1.4 ps after it on release 1.2.1 and +2.8 ps on
        release 1.3.2 (sign-off).
    * - 30
-     - The hand-off SDC files source the sign-off command's helper and set
+     - The hand-off SDC files source the sign-off command's SDC script and set
        port delays through it, so another timer reads nothing, and with an
        ideal clock the budgets count from the clock pin.
      - minor

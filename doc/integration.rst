@@ -54,7 +54,7 @@ repository.
      -
 
 The SDC files are sign-off's mode constraints as the timer resolves them on
-the final layout, written out with no script or helper, so any SDC reader
+the final layout, written out with no script of the sign-off command, so any SDC reader
 takes them as they stand. Every input and output delay counts from its
 clock's arrival at one named register clock pin (``-reference_pin``), the
 register nearest the mean insertion of its clock's registers at the slow,

@@ -198,3 +198,17 @@ scan-map-eco-$(TOP): $(ECO_B)/views/done.sha $(ACK_TOP_B)/views/done.sha
 	@$(ACK_CHECK_MAKE) scan-map-$(TOP)
 
 .PHONY: checks-eco-$(TOP) scan-map-eco-$(TOP)
+
+# PICTURE
+# The README's picture of release 1.2.1's routed top, at the scale of the
+# release's own.
+doc/images/$(TOP)_ack.png: $(ACK_TOP_B)/eco/done.sha flow/top/picture.tcl
+	@mkdir -p $(@D)
+	@env TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS=$(abspath $(ACK_ENGINE_VIEWS))/prs_engine.lef \
+	  RESOLUTION=0.6 IN_DEF=$(abspath $(ACK_TOP_B))/final/$(TOP).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(ACK_TOP_B)/final/readme_image.log 2>&1 \
+	  || { tail -20 $(ACK_TOP_B)/final/readme_image.log; exit 1; }
+
+readme-image-ack-$(TOP): doc/images/$(TOP)_ack.png
+
+.PHONY: readme-image-ack-$(TOP)

@@ -634,6 +634,17 @@ The RTL freeze and the top outline that goes with it are recorded in
      - 0 on 308 of 1,540 windows
      - 19,117 synthesized (mended top, sign-off count), 36,566 routed
      - 150,702 um2 die
+   * - `release-1.2.1`_ (make signoff-f1125-prs_top, first try, killed)
+     - prs_top_f1125
+     - efa1caa
+     - sign-off killed by the machine running out of memory beside release 1.2.1's top run, after mutants; started again alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb

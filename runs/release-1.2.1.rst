@@ -268,7 +268,7 @@ Hand-off
 ``make handoff`` (32 s) and ``make handoff-f1125`` (48 s) gather both
 levels of each product, the ECO'd tops among them, with SDC files written
 from the final layout; none of the six files of each product holds a
-``source`` or a helper call. ``make check-handoff-sdc
+``source`` line or a call into the sign-off command's SDC script. ``make check-handoff-sdc
 check-handoff-sdc-f1125`` times them against sign-off's own constraints at
 every corner; the largest differences of any port group are 0.65 ps
 (release 1.2.1's partition), 2.86 ps (its top, ``scan_clk3`` in shift),
