@@ -109,9 +109,9 @@ For the chip, these differ from the releases they replace:
 
 - **Control port.** A request is acknowledged only while ``cfg_req`` is
   still high, so a request lowered at a control reset is never
-  acknowledged, and a request raised during the reset is served after it
-  with its own data (Interface, Resets). A control reset must now last at
-  least two ``cfg_clk`` periods.
+  acknowledged (Interface, Resets, Control reset alone, which also says
+  when a request raised during the reset is served). A control reset must
+  last at least two ``cfg_clk`` periods.
 - **Scan clocks in capture.** The four capture edges must reach the pins
   within 50 ps of each other (see `Scan`_). Hold cells were added where
   that skew would have taken the margin: 389 on release 1.2.1's top and
