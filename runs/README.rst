@@ -645,6 +645,17 @@ The RTL freeze and the top outline that goes with it are recorded in
      - n/a
      - n/a
      - n/a
+   * - `release-1.2.1`_ (signoff --only crossings on the three tops, tried again)
+     - prs_top, prs_top_eco, prs_top_f1125
+     - 96ba2ba
+     - crossings check alone; the same error in capture on each, so the ``tool:`` rows stay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `bench-first-run`_
      - prs_top
      - 6aaf0bb

@@ -282,6 +282,21 @@ CI
 ``.ci/run`` with HOME empty passed from a clean clone of efa1caa, 18
 steps, in 2,787 s, while the sign-off runs of the grade shared the machine.
 
+Crossings tried again
+---------------------
+
+The crossings check alone was run again at 96ba2ba with signoff 1.6d on
+the three tops whose sign-off lists it as a ``tool:`` row, each into a
+folder of its own (``signoff run signoff/NAME.toml --only crossings -j 4
+--out build/signoff-try/crossings-...``), on the builds of efa1caa
+(release 1.2.1 and 1.3.2) and of release 1.2 (``signoff/prs_top.toml``).
+Each ended as before: clocked/func and unlisted/func passed, and the run
+item ended in the error "mode capture: no clock of the SDC reaches a
+register", with scan_en, the four scan clocks and the 240 scan inputs
+taken as 0. The three runs took 226 s (prs_top_eco), 229 s
+(prs_top_f1125) and 155 s (prs_top). The rows stay, with this try named
+in each.
+
 Not checked or not met
 ----------------------
 
